@@ -48,7 +48,8 @@ Clocks and resets
 
 Each reset pin is synchronized by two flip-flops of its own clock, so a
 reset takes effect two clock edges after the pin falls and ends two edges
-after it rises. All registers reset synchronously.
+after it rises. A reset pulse must last at least four cycles of its clock.
+All registers reset synchronously.
 
 Primitive stream
 ----------------
@@ -154,7 +155,9 @@ Frames, flush and heap
 ----------------------
 
 A frame starts with the first primitive word offered (``prim_valid`` high)
-while no frame is open, or with a flush command while no frame is open.
+while no frame is open, or with a flush command while no frame is open, in
+both cases only while the core is ready (``STATUS.CORE_READY``) and no BIST
+runs. A BIST request in the cycle in which a frame starts is refused.
 At the start of a frame the core copies ``HEAP_BASE`` and ``HEAP_CHUNKS``,
 restarts the allocator at chunk 1024, clears ``DROPPED`` and ``PRIMS``, and
 begins to refill the eight slices' free lists from the copied heap. The word
@@ -169,10 +172,11 @@ bin to its first chunk, empties the free lists, sets ``STATUS.FLUSH_DONE``
 and closes the frame. A flush command during a flush, during BIST or while
 the core is in reset or initializing has no effect.
 
-The heap holds chunks 0 to ``HEAP_CHUNKS - 1``. When the allocator has
-handed out chunk ``HEAP_CHUNKS - 1``, ``STATUS.HEAP_EXHAUSTED`` and
-``IRQ_STATUS.HEAP`` are set, and appends that need a new chunk wait once the
-slices' spare chunks are used up, which stops the primitive port in turn. A
+The heap holds chunks 0 to ``HEAP_CHUNKS - 1``. ``STATUS.HEAP_EXHAUSTED`` is
+set while a frame is open and the allocator's next chunk has reached the
+core's copy of ``HEAP_CHUNKS``, and ``IRQ_STATUS.HEAP`` is set when it becomes
+set. Appends that need a new chunk then wait once the slices' spare chunks
+are used up, which stops the primitive port in turn. A
 write to ``HEAP_CHUNKS`` during a frame that raises it above the core's copy
 raises the copy at once, and binning resumes. A lower value, a write to
 ``HEAP_BASE`` and a control reset change nothing until the next frame.
