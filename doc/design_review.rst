@@ -1,0 +1,191 @@
+Binning list writer: design review
+==================================
+
+The plan was reviewed twice by reading, before design work and again after its
+first fixes. Each review worked concrete cases through the plan and reported
+only faults that it could show. Rows 1 to 14 come from the first review and
+rows 15 to 20 from the second. Every case held for the plan as it then stood,
+and the design follows the fix given. Bench runs are named by their test,
+sign-off runs by level and check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two primitives one bin wide and two or three tall on one column append
+       to a bin two or three cycles apart. The second read of the bin-state
+       macro misses the first write, an entry is lost and the position
+       advances once. A flush walk two cycles after a burst fails the same way.
+     - Serious
+     - The read register is corrected from the states written in the read
+       cycle and in the cycle before. The update stage keeps its single bypass
+       from the previous update.
+     - ``forward``
+   * - 2
+     - Holds acted at issue, but their causes are known only at update. One
+       primitive a cycle on one quad completes four groups while two more
+       appends to each bin are in flight, which overwrite the unread groups.
+       127 whole-screen primitives with large ID steps bring all 128 bins to
+       the chunk end in one walk, and requests in flight find no chunk.
+     - Serious
+     - Every hold acts at issue from registered state and leaves room for the
+       requests in flight. Two-word entries go through the write buffer, each
+       lane keeps spare chunks, and a completed group is copied before a later
+       write reaches it (rows 15 and 20).
+     - ``span``, ``chunks``, assertion in bin_lane that no write reaches an
+       uncopied group word
+   * - 3
+     - With one group slot a bin and a 64-bit link, the repeated peak pattern
+       reached about 500 primitives per 1,000 cycles against 990.
+     - Serious
+     - Completed groups are staged in each lane, and the link is 128 bits wide
+       with two flits a group.
+     - ``peak``
+   * - 4
+     - With ``HEAP_CHUNKS`` at 1,200 the 177th new chunk stalls a lane, the
+       queue fills, and the flush waits for an empty queue forever.
+     - Serious
+     - Exhaustion stalls and interrupts, and software may raise the limit. A
+       flush while exhausted ends each starved list with the all-ones link and
+       counts the dropped appends.
+     - ``heap``
+   * - 5
+     - Chunks left in the free lists at the end of a frame are handed out
+       again after the allocator restarts, so two lists link to one chunk.
+       Without a restart the heap shrinks every frame.
+     - Serious
+     - The flush empties every free list and spare. The allocator restarts at
+       1024 at the next frame start (row 19).
+     - ``frames``, with the testbench's check that no chunk is linked from two
+       lists
+   * - 6
+     - The primitive credit loop passes five registers, not four. At
+       ``PRIM_QUEUE_DEPTH`` 4 a slice takes four primitives in five cycles,
+       800 per 1,000 cycles.
+     - Serious
+     - The slice's input register counts as a slot, and the slice grants
+       ``PRIM_QUEUE_DEPTH + 1`` credits.
+     - ``peak``, ``tests/depth_sweep.py`` at depths 4, 8 and 12
+   * - 7
+     - A BIST after reset ends with a read-zero pass, and the next frame
+       appends every bin into chunk 0. A BIST in mid-traffic overwrites staged
+       groups.
+     - Serious
+     - BIST starts only while the core is idle and no frame is open, is
+       refused and flagged otherwise, and ends with the bin-state
+       initialization.
+     - ``bist``
+   * - 8
+     - Clamping before the empty test gives an off-grid box entries. The box
+       x0 = 40, x1 = 50 clamps to column 31.
+     - Moderate
+     - The signed box is tested before it is clamped.
+     - ``frames``, ``random``
+   * - 9
+     - A reset of one domain reached the other. A flush written while the
+       core is in reset was lost, a control reset in mid-frame moved the heap,
+       and the slices left reset a cycle after the top and lost a refill.
+     - Moderate
+     - The control readies are low while either domain is in reset or the
+       core initializes. The core copies the heap at frame start. Top and
+       slices share one registered reset.
+     - ``resets``
+   * - 10
+     - A core reset alone pairs an accepted AW whose W is pending with the
+       next W beat.
+     - Moderate
+     - ``rst_core_n`` is the ARESETn of the AXI4 master and resets the
+       interconnect's port. The bench resets its slave with it.
+     - ``resets``
+   * - 11
+     - An ICG enable at X or 0 at power-up keeps the registers behind it from
+       seeing the synchronous reset.
+     - Moderate
+     - Each clock-gate wrapper ORs its domain's reset into the enable.
+     - four-state simulation after reset
+   * - 12
+     - The kit's simulation models of both macros ignore the write mask or
+       have other ports.
+     - Moderate
+     - The project's own models write under the mask and return the old word
+       when a read meets a write to it.
+     - ``bist``, ``forward``, ``span``, ``bin_slice`` macros
+   * - 13
+     - A peak pattern that fills the AXI4 port exactly cannot reach 990,
+       because chunk links take 2 of every 256 halfwords.
+     - Moderate
+     - The peak boxes are 13 by 1 bins, 26 bytes a primitive.
+     - ``peak``
+   * - 14
+     - The top's share of the drop (1.8%) holds only with a nearly full M8
+       and M9 mesh at the estimated 200 mW.
+     - Moderate
+     - The first grid is a dense M8 and M9 mesh aligned to the bumps.
+     - ``bin_writer`` ir
+   * - 15
+     - Primitives 1, 2 and 40000 each cover bins (0,0) and (0,2), two rows of
+       lane 0 in slice 0. Both bins stand at halfword 3 and need absolute
+       entries that span words 0 and 1. In the second write cycle both need the
+       one-word buffer and the write port, and a halfword is lost. Holding
+       issue is too late with three requests in flight.
+     - Serious
+     - The write buffer has four words, one for the spanning entry and one for
+       each request in flight when the hold starts. Buffered words are written
+       in free write cycles before issue resumes, and copy reads merge them.
+     - ``span``, assertion in bin_lane that the write buffer never overflows
+   * - 16
+     - Boxes alternating between x 0..12 and x 16..28 in row 0 make each lane
+       of slice 0 complete two groups in successive requests. With one staging
+       register a lane, the second waits at least seven cycles, and 32
+       primitives take 39 cycles, 820 per 1,000.
+     - Serious
+     - Each lane has a staging queue (three slots planned) and a registered
+       near-full flag for each bin. Issue reserves a slot for a near-full bin
+       and holds only when none is free.
+     - ``peak`` with repeated, alternating and rotating boxes, each at 990
+   * - 17
+     - In the virus run a primitive makes four AXI4 beats, so each slice
+       appends one cycle in four. The lane logic and its clock buffers are
+       analysed at a quarter of their activity, and a slice can pass its 0.6%
+       and exceed it in silicon.
+     - Serious
+     - ``workload`` has two phases. The slice's power comes from the phase in
+       which slice 0 appends in all four lanes every cycle, the top's from the
+       phase with the drain saturated. Both levels are analysed with the same
+       limits, and the assembled top counts every slice at that power.
+     - ``workload``, ``bin_slice`` ir, ``bin_writer`` ir
+   * - 18
+     - A frame starts with ``HEAP_CHUNKS`` at 1,100 and is exhausted. Software
+       writes 2,048, but the allocator keeps the copy made at frame start, so
+       the frame never resumes.
+     - Serious
+     - An accepted ``HEAP_CHUNKS`` write above the core's copy raises the copy
+       at once. Lower values, ``HEAP_BASE`` writes and control resets wait for
+       the next frame.
+     - ``heap``, ``resets``
+   * - 19
+     - Frame 1 uses ``HEAP_CHUNKS`` 4,096, and its flush refills the free lists
+       with chunks 1,024 to 1,151 before ``FLUSH_DONE``. Frame 2 sets 1,040 and
+       a new base, and chunks 1,040 to 1,151 are written beyond the new heap.
+     - Serious
+     - A frame starts at the first ``prim_valid`` (or flush command) while no
+       frame is open. The heap copy is made then, the allocator restarts at
+       1024 and the free lists are refilled from the new limit. The flush
+       empties the free lists and does not refill them.
+     - ``frames``
+   * - 20
+     - Deltas at halfwords 12, 13 and 14 come from earlier requests and the
+       delta at 15 completes the group. Word 3 taken from the write data holds
+       only halfword 15, and the beat leaves with three wrong halfwords.
+     - Serious
+     - All four words are read from the group buffer, word 3 after the
+       completing write has landed. A word that a later write is about to
+       overwrite is read in the same cycle and gets the old word.
+     - ``span``, ``forward``, assertion in bin_lane that no write reaches an
+       uncopied group word
