@@ -1,0 +1,40 @@
+module fakeregfile_32x46 (
+  output wire [45:0] rdata_out,
+  input  wire [4:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire [45:0] wdata_in,
+  input  wire [4:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [45:0] wmask_in,
+  input  wire        rclk,
+  input  wire        wclk
+);
+
+  reg [45:0]   mem [0:31];
+  reg [45:0]   rdata_q;
+  reg          stuck;
+  reg [2047:0] stuck_name;
+  reg [2047:0] own_name;
+
+  // stuck-at-one on bit 3 of every word read, for the memory test
+  initial begin
+    stuck = 1'b0;
+    stuck_name = 2048'b0;
+    own_name = 2048'b0;
+    $sformat(own_name, "%m");
+    if ($value$plusargs("bist_stuck=%s", stuck_name))
+      stuck = (stuck_name == own_name);
+  end
+
+  always @(posedge wclk)
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  // a read on the edge of a write to the same word returns the old word
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_q <= mem[raddr_in];
+
+  assign rdata_out = stuck ? (rdata_q | 46'h8) : rdata_q;
+
+endmodule
