@@ -138,7 +138,9 @@ The first entry of a bin in a frame is absolute. A later entry is a delta
 entry when ``(id - previous id) mod 2**24`` lies in 1 to 32,767, and absolute
 otherwise.
 
-Entries of one bin are written in the order of the primitives. When an entry
+Entries of one bin are written in the order of the primitives. The end
+marker never takes a link: a marker at halfword 253 is the last halfword
+written in its chunk. When an entry
 fills halfword 253, or an absolute entry fills halfwords 252 and 253, the link
 is written with the entry and the list goes on at halfword 0 of a new chunk.
 An absolute entry that would start at halfword 253 leaves a pad there, the
@@ -397,7 +399,12 @@ Slice ports
 row. All ports lie on the slice's west edge. Every link uses credits that the
 receiver grants: after its reset the receiver pulses its credit signal once
 for every slot that it has, and then once for every slot that it frees. No
-register lies on these wires between the top and the slice.
+register lies on these wires between the top and the slice. The slice
+registers ``fl_valid``, ``fl_chunk``, ``fl_starve``, ``cmd_flush``,
+``bist_start`` and ``dr_credit`` at its edge and acts on them a cycle later,
+and drives every output from a register. ``cmd_flush`` acts only while the
+slice is initialized, and ``bist_start`` only while it is idle; otherwise they
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +436,12 @@ register lies on these wires between the top and the slice.
      - One chunk for the free list.
    * - ``fl_credit``
      - out
-     - One free-list slot freed. The slice grants 16.
+     - One free-list slot freed. The slice grants 16. During a flush the
+       slice empties its free list and spares and drops every chunk that
+       arrives until four cycles after ``cmd_flush_done``, and from then on
+       pulses one credit for each chunk emptied or dropped. The top sends no
+       chunk to a slice from the cycle after it samples that slice's
+       ``cmd_flush_done`` until the next frame starts.
    * - ``fl_starve``
      - in
      - A flush is waiting while the heap is exhausted: an append that needs
@@ -445,7 +457,7 @@ register lies on these wires between the top and the slice.
      - ``{chunk, group}``.
    * - ``dr_mask[7:0]``
      - out
-     - Halfword mask of the flit.
+     - Halfword mask of the flit. Halfwords outside the mask are zero.
    * - ``dr_last``
      - out
      - The second flit of a group.
