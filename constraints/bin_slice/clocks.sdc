@@ -1,0 +1,33 @@
+if {$constraint_mode eq "shift"} {
+    create_clock -name test_clk -period 10000 [get_ports clk]
+    set_clock_uncertainty -setup 100 [get_clocks test_clk]
+    set_clock_uncertainty -hold 8 [get_clocks test_clk]
+} else {
+    create_clock -name core_clk -period 1176 [get_ports clk]
+    set_clock_uncertainty -setup 35 [get_clocks core_clk]
+    set_clock_uncertainty -hold 8 [get_clocks core_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation, wider on the register files, whose views are typical only
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# port environment
+# the slice's timing views are written with port_drivers at 0, because a
+# timing model counts the clock pin's driver into every arc
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# port budgets count from the mean clock arrival at the registers, which
+# moves once the tree is built
+source /opt/signoff/sdc.tcl

@@ -1,0 +1,4 @@
+set constraint_mode func
+foreach part {clocks test links} {
+    source [file join [file dirname [info script]] $part.sdc]
+}
