@@ -1,0 +1,106 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+
+export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export VT_ORDER := LVT SLVT RVT
+export MACRO_LIB_DIR := $(BUILD)/lib
+export THREADS
+
+# standard cells at the slow corner in threshold order, macros last
+slow_libs := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF*
+
+.PHONY: all ci ci-flow FORCE
+all: ci-flow
+ci: ci-flow
+
+# content stamps: a stage's .hash file holds a hash of its inputs' contents
+# and of the words given, and is rewritten only when that hash changes, so
+# a stage reruns on a change of content and not of date
+define inputs_hash
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# macro views without internal power
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_lib.py
+	$(PYTHON) scripts/macro_lib.py $< $@
+
+# slice
+SLICE := $(BUILD)/bin_slice
+SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDC ?= constraints/bin_slice/func.sdc
+SLICE_MACROS := fakeregfile_32x46 fakeregfile_128x64
+slice_macro_libs := $(SLICE_MACROS:%=$(BUILD)/lib/%.lib)
+slice_sdc_files = $(wildcard $(dir $(SLICE_SDC))*.sdc)
+slice_flow := flow/bin_slice/setup.tcl $(wildcard flow/lib/*.tcl)
+slice_env = RESULTS_DIR=$(SLICE) REPORTS_DIR=$(SLICE)/reports SDC_FILE=$(SLICE_SDC) MACROS="$(SLICE_MACROS)"
+
+.PHONY: slice-synth slice-floorplan slice-place slice-equiv slice-check
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-place: $(SLICE)/3_place.odb
+slice-equiv: $(SLICE)/4_equiv.proved
+slice-check: $(SLICE)/reports/floorplan_check.txt
+
+$(SLICE)/1_synth.hash: $(SLICE_RTL) $(slice_sdc_files) $(slice_macro_libs) tools/synth.tcl FORCE
+	$(call inputs_hash,$(SYNTH) $(slow_libs) $(dont_use))
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.hash
+	mkdir -p $(SLICE)/reports $(SLICE)/logs
+	$(SYNTH) top=bin_slice "rtl=$(SLICE_RTL)" sdc=$(SLICE_SDC) sdc_dirs=/opt/signoff \
+	    "libs=$(slow_libs)" "macro_libs=$(slice_macro_libs)" "dont_use=$(dont_use)" \
+	    netlist=$@ reports=$(SLICE)/reports stages=$(SLICE)/1_synth_stages threads=$(THREADS) \
+	    2>&1 | tee $(SLICE)/logs/1_synth.log
+
+$(SLICE)/2_floorplan.hash: $(SLICE)/1_synth.v $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/floorplan.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs))
+
+$(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.def $(SLICE)/2_floorplan.plan.tcl &: $(SLICE)/2_floorplan.hash
+	$(slice_env) $(PNR) flow/bin_slice/floorplan.tcl 2>&1 | tee $(SLICE)/logs/2_floorplan.log
+
+$(SLICE)/3_place.hash: $(SLICE)/2_floorplan.odb $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/place.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs))
+
+$(SLICE)/3_place.odb $(SLICE)/3_place.def $(SLICE)/3_place.v $(SLICE)/3_1_scan.def &: $(SLICE)/3_place.hash
+	$(slice_env) $(PNR) flow/bin_slice/place.tcl 2>&1 | tee $(SLICE)/logs/3_place.log
+
+# equivalence of the placed, scan-stitched netlist with the RTL; the scan
+# outputs are taken off both sides and scan_en is held low
+slice_equiv = $(shell mkdir -p $(SLICE) && realpath $(SLICE))/equiv
+$(SLICE)/4_equiv.hash: $(SLICE)/3_place.v $(SLICE_RTL) $(slice_macro_libs) $(EQUIV_JOB_TEMPLATE) tools/tools.mk scripts/drop_ports.py FORCE
+	$(call inputs_hash,$(EQUIV) $(slow_libs))
+
+$(SLICE)/4_equiv.proved: $(SLICE)/4_equiv.hash
+	rm -rf $(slice_equiv) && mkdir -p $(slice_equiv)/in
+	$(call EQUIV_REFERENCE,bin_slice,$(SLICE_RTL),$(slow_libs) $(slice_macro_libs),scan_out,$(slice_equiv)/in/reference.v)
+	$(PYTHON) scripts/drop_ports.py $(SLICE)/3_place.v $(slice_equiv)/in/netlist.v scan_out
+	cp -r $(SLICE)/1_synth_stages $(slice_equiv)/in/stages
+	$(call EQUIV_JOB_FILE,$(EQUIV_JOB_TEMPLATE),$(slice_equiv)/job.yaml,bin_slice,$(abspath $(slow_libs) $(slice_macro_libs)),clk,scan_en: 0,in/stages,600,$(THREADS),$(slice_equiv)/in/reference.v.findings)
+	cd $(slice_equiv) && $(EQUIV) job.yaml 2>&1 | tee $(slice_equiv)/run.log
+	touch $@
+
+slice_lefs := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(SLICE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+$(SLICE)/reports/floorplan_check.txt: $(SLICE)/3_place.def $(SLICE)/3_1_scan.def $(SLICE)/2_floorplan.plan.tcl \
+	    flow/bin_slice/setup.tcl signoff/bin_slice.limits.toml scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def $(SLICE)/3_place.def --scan-def $(SLICE)/3_1_scan.def \
+	    --plan $(SLICE)/2_floorplan.plan.tcl --setup flow/bin_slice/setup.tcl \
+	    --limits signoff/bin_slice.limits.toml $(slice_lefs:%=--lef %) | tee $@.new
+	mv $@.new $@
+
+# what CI runs: the slice through global placement with its checks, the
+# equivalence of that netlist and the floorplan check
+ci-flow: slice-place slice-equiv slice-check
+
+include flow/bin_writer/bin_writer.mk
