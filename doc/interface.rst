@@ -159,7 +159,9 @@ Frames, flush and heap
 A frame starts with the first primitive word offered (``prim_valid`` high)
 while no frame is open, or with a flush command while no frame is open, in
 both cases only while the core is ready (``STATUS.CORE_READY``) and no BIST
-runs. A BIST request in the cycle in which a frame starts is refused.
+runs. A BIST request in the cycle in which a frame starts is refused, and a
+``CTRL`` write with both ``FLUSH`` and ``BIST`` set while no frame is open runs
+the flush and refuses the BIST request.
 At the start of a frame the core copies ``HEAP_BASE`` and ``HEAP_CHUNKS``,
 restarts the allocator at chunk 1024, clears ``DROPPED`` and ``PRIMS``, and
 begins to refill the eight slices' free lists from the copied heap. The word
@@ -172,13 +174,19 @@ the end marker of every bin (an empty bin's list is the marker alone),
 writes every partial group, waits for every write response, resets every
 bin to its first chunk, empties the free lists, sets ``STATUS.FLUSH_DONE``
 and closes the frame. A flush command during a flush, during BIST or while
-the core is in reset or initializing has no effect.
+the core is in reset or initializing has no effect. A word accepted up to one
+core cycle after a flush command reaches the core belongs to the frame being
+flushed.
 
 The heap holds chunks 0 to ``HEAP_CHUNKS - 1``. ``STATUS.HEAP_EXHAUSTED`` is
 set while a frame is open and the allocator's next chunk has reached the
 core's copy of ``HEAP_CHUNKS``, and ``IRQ_STATUS.HEAP`` is set when it becomes
 set. Appends that need a new chunk then wait once the slices' spare chunks
-are used up, which stops the primitive port in turn. A
+are used up, which stops the primitive port in turn. With ``HEAP_CHUNKS`` at
+1,024 or below the heap has no chunk to hand out, and both bits are set when
+the frame starts. ``STATUS.HEAP_EXHAUSTED`` is cleared by a write that raises
+the core's copy, or when the next frame starts. Write addresses are computed
+modulo 2**40. A
 write to ``HEAP_CHUNKS`` during a frame that raises it above the core's copy
 raises the copy at once, and binning resumes. A lower value, a write to
 ``HEAP_BASE`` and a control reset change nothing until the next frame.
@@ -199,7 +207,9 @@ runs a March C- test over the 64 macros. Otherwise the request is refused,
 and ``STATUS.BIST_REFUSED`` is set. During BIST ``prim_ready`` is low and the
 control port answers reads. BIST ends with the bin-state initialization, then
 sets ``STATUS.BIST_DONE`` and ``IRQ_STATUS.BIST``, and records a failing macro
-as a 1 in ``BIST_FAIL0`` or ``BIST_FAIL1``.
+as a 1 in ``BIST_FAIL0`` or ``BIST_FAIL1``, which are cleared when an accepted
+BIST starts. During BIST, including the bin-state initialization that ends it,
+the control port accepts reads and writes and ``CORE_READY`` stays high.
 
 .. list-table:: BIST result bits
    :header-rows: 1
@@ -254,7 +264,7 @@ AXI4-Lite control slave
 
 The slave runs on ``ctl_clk``, with a 12-bit address and 32-bit data, and
 takes one write and one read at a time. A write takes ``ctl_wstrb``
-bytewise. An address that no register decodes answers SLVERR, and a write to
+bytewise. Bits 1:0 of ``ctl_awaddr`` and ``ctl_araddr`` are ignored. An address that no register decodes answers SLVERR, and a write to
 it changes nothing. A write to a read-only register answers OKAY and changes
 nothing. The readies ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are
 low while either domain is in reset and while the core initializes its bin
@@ -370,8 +380,8 @@ the core reset. ``CORE_READY`` is high when the core is out of reset and
 initialized. The status registers that the core keeps (``STATUS`` bits 0 to
 8, ``HEAP_NEXT``, ``DROPPED``, ``PRIMS``, ``AXI_ERRORS``, ``BIST_FAIL*``) are
 reset by the core reset, the others by the control reset. The core sets an
-``IRQ_STATUS`` bit in the cycle of its event, and a W1C write in the same
-control cycle leaves the bit set.
+``IRQ_STATUS`` bit at the first or second control edge after its event, and a
+W1C write executed at that control edge leaves the bit set.
 
 Resets of one domain
 --------------------
@@ -379,8 +389,10 @@ Resets of one domain
 A core reset alone ends the frame, the flush and BIST, forgets outstanding
 AXI4 writes and clears the bins, free lists and core status. The control
 registers keep their values, so the next frame copies the same heap. The
-control port holds its readies low until the bin-state initialization is
-over. A transaction already accepted completes normally, and a command that
+control readies fall at the next control edge after the core reset takes
+effect, and stay low until the bin-state initialization is over. After either
+reset ends, the handshakes of its ports stay low for one more cycle of their
+domain. A transaction already accepted completes normally, and a command that
 was accepted before the core reset and had not reached the core is lost.
 
 A control reset alone returns the control registers to their reset values
@@ -474,7 +486,8 @@ are ignored.
    * - ``cmd_idle``
      - out
      - The bins are initialized and the queue, the lanes and the link are
-       empty. Low during the bin-state initialization and BIST.
+       empty. Low while ``rst_n`` is low, during the bin-state
+       initialization and during BIST.
    * - ``cmd_dropped[2:0]``
      - out
      - Appends dropped in this cycle, 0 to 4.
