@@ -8,6 +8,7 @@ include tools/tools.mk
 BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export VT_ORDER := LVT SLVT RVT
@@ -73,6 +74,91 @@ $(SLICE)/3_place.hash: $(SLICE)/2_floorplan.odb $(slice_sdc_files) $(slice_macro
 
 $(SLICE)/3_place.odb $(SLICE)/3_place.def $(SLICE)/3_place.v $(SLICE)/3_1_scan.def &: $(SLICE)/3_place.hash
 	$(slice_env) $(PNR) flow/bin_slice/place.tcl 2>&1 | tee $(SLICE)/logs/3_place.log
+
+# clock tree, routing and the final layout are repaired at the slow and the
+# fast corner together
+slice_late_env = $(slice_env) CORNERS="SS FF"
+
+.PHONY: slice-cts slice-route slice-final slice-views slice-layout-check slice-signoff slice-pictures signoff
+slice-cts: $(SLICE)/4_cts.odb
+slice-route: $(SLICE)/5_route.odb
+slice-final: $(SLICE)/6_final.gds $(SLICE)/6_final.odb
+slice-views: $(SLICE)/views/bin_slice.lef
+slice-layout-check: $(SLICE)/reports/layout_check.txt
+slice-signoff: $(SLICE)/reports/signoff.txt
+slice-pictures: runs/bin_slice_layout.png runs/bin_slice_drop_VDD.png runs/bin_slice_drop_VSS.png
+signoff: slice-signoff
+
+$(SLICE)/4_cts.hash: $(SLICE)/3_place.odb $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/clock.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs))
+
+$(SLICE)/4_cts.odb $(SLICE)/4_cts.def $(SLICE)/4_cts.v &: $(SLICE)/4_cts.hash
+	$(slice_late_env) $(PNR) flow/bin_slice/clock.tcl 2>&1 | tee $(SLICE)/logs/4_cts.log
+
+$(SLICE)/5_route.hash: $(SLICE)/4_cts.odb $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/route.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs))
+
+$(SLICE)/5_route.odb $(SLICE)/5_route.def $(SLICE)/5_route.v &: $(SLICE)/5_route.hash
+	$(slice_late_env) $(PNR) flow/bin_slice/route.tcl 2>&1 | tee $(SLICE)/logs/5_route.log
+
+# timing repair on extracted wires, and routing of what it changed
+$(SLICE)/5_2_eco.hash: $(SLICE)/5_route.odb $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/eco.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs))
+
+$(SLICE)/5_2_eco.odb $(SLICE)/5_2_eco.def $(SLICE)/5_2_eco.v &: $(SLICE)/5_2_eco.hash
+	$(slice_late_env) $(PNR) flow/bin_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/5_2_eco.log
+
+$(SLICE)/6_final.hash: $(SLICE)/5_2_eco.odb $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/finish.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs))
+
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/reports/6_final.clock.txt &: $(SLICE)/6_final.hash
+	$(slice_late_env) $(PNR) flow/bin_slice/finish.tcl 2>&1 | tee $(SLICE)/logs/6_final.log
+
+# the layout with the cells' own layouts; the register files have none and
+# stay black boxes
+slice_gds := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def scripts/def_to_gds.py
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $< --top bin_slice --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(slice_lefs:%=--lef %) $(slice_gds:%=--gds %) --allow-empty 'fakeregfile_.*' \
+	    2>&1 | tee $(SLICE)/logs/6_final_gds.log
+
+# timing views, one corner a session, and the abstract
+$(SLICE)/views/views.hash: $(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE)/2_floorplan.plan.tcl $(slice_sdc_files) \
+	    $(slice_macro_libs) flow/bin_slice/views.tcl $(slice_flow) FORCE
+	$(call inputs_hash,$(PNR))
+
+$(SLICE)/views/bin_slice.lef $(SLICE)/views/bin_slice_SS.lib $(SLICE)/views/bin_slice_TT.lib $(SLICE)/views/bin_slice_FF.lib &: $(SLICE)/views/views.hash
+	for corner in SS TT FF; do \
+	    $(slice_env) CORNERS=$$corner VIEWS_DIR=$(SLICE)/views $(PNR) flow/bin_slice/views.tcl \
+	    2>&1 | tee $(SLICE)/logs/7_views_$$corner.log; \
+	done
+
+# skew, thresholds, utilization, pins and layers of the routed slice
+$(SLICE)/reports/layout_check.txt: $(SLICE)/6_final.def $(SLICE)/reports/6_final.clock.txt $(SLICE)/2_floorplan.plan.tcl \
+	    signoff/bin_slice.limits.toml scripts/check_layout.py scripts/check_floorplan.py
+	$(PYTHON) scripts/check_layout.py --def $(SLICE)/6_final.def --plan $(SLICE)/2_floorplan.plan.tcl \
+	    --clock $(SLICE)/reports/6_final.clock.txt --limits signoff/bin_slice.limits.toml \
+	    $(slice_lefs:%=--lef %) | tee $@.new
+	mv $@.new $@
+
+# sign-off of the slice; it needs about 20 GB and runs with fewer cores than
+# the flow
+SIGNOFF_JOBS ?= 4
+$(SLICE)/reports/signoff.txt: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE)/views/bin_slice.lef \
+	    $(SLICE)/reports/layout_check.txt FORCE
+	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $@.new
+	mv $@.new $@
+
+# pictures of the slice and of its drop at the virus load, from the last
+# sign-off run; FF is the power corner, at 0.77 V
+runs/bin_slice_layout.png: $(SLICE)/6_final.gds scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --out $@ --width 500 --show 20/0 30/0 40/0 50/0 60/0 100/0 235/0
+
+runs/bin_slice_drop_%.png: $(BUILD)/signoff/bin_slice/ir/%.voltage.csv scripts/drop_map.py
+	$(KLAYOUT_PYTHON) scripts/drop_map.py --voltages $< --supply 0.77 $(if $(filter VSS,$*),--ground) \
+	    --title "bin_slice $* drop" --out $@
 
 # equivalence of the placed, scan-stitched netlist with the RTL; the scan
 # outputs are taken off both sides and scan_en is held low

@@ -134,15 +134,16 @@ set middle_x [expr {$east_x - round(($east_x - $middle_x) / $m5_pitch) * $m5_pit
 # the columns stand in the middle of the height, or flush with the north
 # edge where that leaves less than 14 um above and below, since shorter row
 # pieces beside a macro get no taps; macro pins sit on M4 tracks when a
-# column starts on a multiple of 0.048 um
+# column starts on a multiple of 0.048 um from the die's origin, and the core
+# starts half a pitch off it
 if {$column_height > $core_height} {
     error "floorplan: macro columns of $column_height um exceed the core height of $core_height um"
 }
-set column_gap [expr {floor(($core_height - $column_height) / 2 / 0.048) * 0.048}]
+set column_gap [expr {($core_height - $column_height) / 2}]
 if {$column_gap < 14.0} {
     set column_gap [expr {$core_height - $column_height}]
 }
-set column_y [expr {$core_y + $column_gap}]
+set column_y [expr {floor(($core_y + $column_gap) / 0.048 + 1e-6) * 0.048}]
 foreach {column_x lanes} [list $middle_x {0 1} $east_x {2 3}] {
     set top [expr {$column_y + $column_height}]
     foreach role {group state} {

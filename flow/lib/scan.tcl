@@ -109,8 +109,9 @@ proc serpentine {flops strip_height} {
 
 # chains by location: flops split into horizontal bands of equal count, one
 # per chain, matched to the chains' ports from south to north; falling-edge
-# flops lead their chain so that no bit is lost between edges
-proc scan_stitch_chains {in_pattern out_pattern chain_count strip_height} {
+# flops lead their chain so that no bit is lost between edges; the chains'
+# ports are numbered from first_chain on
+proc scan_stitch_chains {in_pattern out_pattern chain_count strip_height {first_chain 0}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -128,7 +129,7 @@ proc scan_stitch_chains {in_pattern out_pattern chain_count strip_height} {
     }
 
     set chains {}
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
+    for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
         set in [$block findBTerm [format $in_pattern $chain]]
         set out [$block findBTerm [format $out_pattern $chain]]
         if {$in eq "NULL" || $out eq "NULL"} {
