@@ -7,6 +7,9 @@ PNR := laypnr -no_splash -exit
 # simulation
 SIM := poppy sim
 
+# simulator options for a pinned thread count: $(call SIM_THREADS,threads)
+SIM_THREADS = --threads $(1) --build-threads $(1)
+
 # equivalence, with the job written from a template
 EQUIV := eqcheck --config
 EQUIV_JOB_TEMPLATE := tools/eqcheck/netlist.yaml
