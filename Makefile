@@ -21,7 +21,8 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* 
 
 .PHONY: all ci ci-flow FORCE
 all: ci-flow
-ci: ci-flow
+ci:
+	$(PYTHON) tests/run_ci.py --jobs $(THREADS)
 
 # content stamps: a stage's .hash file holds a hash of its inputs' contents
 # and of the words given, and is rewritten only when that hash changes, so
@@ -190,3 +191,4 @@ $(SLICE)/reports/floorplan_check.txt: $(SLICE)/3_place.def $(SLICE)/3_1_scan.def
 ci-flow: slice-place slice-equiv slice-check
 
 include flow/bin_writer/bin_writer.mk
+include tests/checks.mk

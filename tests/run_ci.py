@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# a verdict line of the sign-off command; PARTIAL is the best that --only
+# and --early can give
+VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b", re.M)
+
+
+def signoff(config, out, jobs, only=None, early=None):
+    command = ["signoff", "run", config, "-j", str(jobs), "--out", out]
+    if only:
+        command += ["--only", only]
+    if early:
+        command += ["--early", early]
+    return command
+
+
+def run(name, command, log_dir, accept_verdicts=None):
+    log = os.path.join(log_dir, name + ".log")
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    text = open(log).read()
+    passed = result.returncode == 0
+    reason = f"exit {result.returncode}"
+
+    # a sign-off step passes only on a verdict line that it may give
+    if accept_verdicts is not None:
+        verdicts = VERDICT.findall(text)
+        if not verdicts:
+            passed = False
+            reason = "no verdict line"
+        elif verdicts[-1] not in accept_verdicts:
+            passed = False
+            reason = "verdict " + verdicts[-1]
+        else:
+            reason = "verdict " + verdicts[-1]
+    state = "pass" if passed else "FAIL"
+    print(f"{state}  {name:28s} {seconds:7.1f} s  {reason}", flush=True)
+    if not passed:
+        for line in text.splitlines()[-25:]:
+            print("      " + line)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--skip-mutants", action="store_true")
+    args = parser.parse_args()
+
+    build = os.path.join(ROOT, "build")
+    log_dir = os.path.join(build, "ci")
+    os.makedirs(log_dir, exist_ok=True)
+    jobs = args.jobs
+    partial = {"PARTIAL"}
+
+    steps = [
+        ("top-sources", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_sources", jobs,
+                                only="lock,design,bench"), partial),
+        ("slice-sources", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_sources", jobs,
+                                  only="lock,design"), partial),
+    ]
+    if not args.skip_mutants:
+        steps.append(("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", jobs,
+                                         only="mutants"), partial))
+    steps += [
+        ("slice-flow", ["make", f"THREADS={jobs}", "ci-flow"], None),
+        ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", jobs,
+                                early="build/bin_slice/3_place.def"), partial),
+        ("top-synth", ["make", f"THREADS={jobs}", "top-synth"], None),
+        ("top-early", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_early", jobs,
+                              early="build/bin_writer/1_synth.v"), partial),
+    ]
+
+    passed = 0
+    failed = 0
+    for name, command, verdicts in steps:
+        if run(name, command, log_dir, verdicts):
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
