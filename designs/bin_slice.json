@@ -1,0 +1,86 @@
+{
+  "top": "bin_slice",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/slice/bin_lane.sv",
+    "rtl/slice/bin_slice.sv",
+    "rtl/slice/bin_state_ram.sv",
+    "rtl/slice/bin_walker.sv",
+    "rtl/slice/free_list.sv",
+    "rtl/slice/group_drain.sv",
+    "rtl/slice/group_ram.sv",
+    "rtl/slice/prim_queue.sv",
+    "rtl/slice/slice_bist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bin_writer_tb",
+    "files": [
+      "rtl/top/bin_writer.sv",
+      "rtl/top/bist_ctrl.sv",
+      "rtl/top/chunk_alloc.sv",
+      "rtl/top/ctl_regs.sv",
+      "rtl/top/drain_collect.sv",
+      "rtl/top/frame_ctrl.sv",
+      "rtl/top/prim_input.sv",
+      "tb/axi_memory.sv",
+      "tb/bin_writer_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=peak",
+      "+test=forward",
+      "+test=span",
+      "+test=chunks",
+      "+test=heap",
+      "+test=frames",
+      "+test=resets",
+      "+test=bist +bist_stuck=bin_writer_tb.dut.u_slice5.u_lane2.u_group_ram.u_macro +bist_bit=46",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bin_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_32x46",
+      "model": "rtl/models/fakeregfile_32x46.v"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/models/fakeregfile_128x64.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "bench_peak_prims_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
