@@ -5,9 +5,10 @@ load_stage 3_place
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 
-# a buffer at every switching input, which repairs then keep
+# a buffer at every switching port, which repairs then keep; the scan
+# outputs leave straight from the last flop of their chain otherwise
 set_opt_config -keep_port_buffers 1
-buffer_ports -inputs
+buffer_ports -inputs -outputs
 
 # the tree is routed on M5, not at the platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
