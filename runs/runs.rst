@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. Times are wall-clock on the
+project's 15-core machine; slack in ps, negative where missed. The records
+named in the last column give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (SS)
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - depth sweep
+     - slice
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     - 4,910 to 5,024
+     - ``depth.rst``
+   * - first placement
+     - slice
+     - placement
+     - +66.9 / 0
+     - -8.7 (ideal clocks)
+     -
+     -
+     - 11,504 die
+     - ``bin_slice_layout.rst``
+   * - first full pass
+     - slice
+     - GDS, sign-off
+     - +65.3 / 0
+     - +10.4
+     - 0
+     - 0
+     - 11,504 die, 4,550 cells
+     - ``bin_slice_layout.rst``, ``bin_slice_signoff.rst``
+   * - first placement
+     - top
+     - placement, ideal clocks
+     - +121 / 0
+     - -18.9 (ideal clocks)
+     -
+     -
+     - 405.8 x 291.1 um die
+     - ``bin_writer_layout.rst``
+   * - clock tree
+     - top
+     - clock tree
+     - +32.7 / 0
+     - +6.9
+     -
+     -
+     - 419.4 x 314.8 um die
+     - ``bin_writer_layout.rst``
+   * - global route, three tries
+     - top
+     - global route
+     - -381 (with congestion allowed)
+     - -28
+     - 139,214; 48,403; 63,549
+     -
+     - 419.4 x 314.8 um die
+     - ``bin_writer_layout.rst``
