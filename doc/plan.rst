@@ -260,15 +260,30 @@ Holds at issue
 The causes of a hold (a two-word entry, a completing group, a used spare) are
 known only in the update stage, when up to three later requests have already
 been issued. Every hold therefore acts at issue, is computed from registered
-state, and leaves room for the requests in flight. The walker holds a quad
-when any of its lanes meets one of these conditions.
+state, and leaves room for the requests in flight. Each lane judges the set of
+its requests in the issue, read, update and write stages together with the
+candidate, and any lane that fails holds the whole quad-row.
 
-* The lane's write buffer holds a word.
-* The bin is near full, it has no staging slot reserved, and the lane has no
-  free slot to reserve.
-* The lane's spare chunks do not cover its requests in flight that can reach
-  the end of a chunk.
-* The queue is empty, a flush walk is running, or the slice is initializing.
+Each bin keeps a registered completion distance, the number of appends that
+can at most be needed to complete its group: half the halfwords left in the
+group, rounded up, counting up to halfword 254 in the last group of a chunk.
+An append adds at most two halfwords, and a hand-off with a pad completes the
+group by itself, so a bin with ``c`` requests in the set can complete at most
+one group among them, and only if its distance is ``c`` or less. The lane
+holds when:
+
+* the bins that can complete among the set outnumber the lane's free staging
+  slots (a flush marker counts as a completion);
+* the bins in the last group of their chunk that can complete outnumber the
+  lane's spare chunks, unless ``fl_starve`` is high;
+* the write buffer's words, a spanning entry in the write stage and the
+  requests in update, read and issue, plus the candidate, exceed the
+  buffer's four words.
+
+The walker also holds while its queue is empty, during the flush walk and
+during initialization. By induction over the cycles, the completions,
+hand-offs and buffer words that the set can produce never exceed what was free
+when the set last grew.
 
 Two-word entries and the write buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,21 +293,12 @@ words. An absolute entry that starts at the last halfword of a word writes its
 low half into the next word, and a hand-off with a pad writes the pad and the
 link into word 63 of the old chunk and the entry into word 0 of the new one.
 The write stage writes the first word and puts the second into the lane's write
-buffer. The write stage has priority on the write port, and buffered words are
-written in the free write cycles that the hold produces.
+buffer, which has four words and is emptied in cycles with no group write.
 
-The buffer has four words. The hold starts in the cycle after the spanning
-entry's write stage, when three later requests are already in flight. Each of
-those can also span and add one word, and the write port takes only one word a
-cycle. The buffer therefore holds at most the spanning word and one word from
-each request in flight. Issue resumes when the buffer is empty. A single
-spanning entry costs four cycles of issue.
-
-Each buffered word carries its word address, halfword mask and group number.
-Reads of the group buffer for a group copy merge in the buffered words of the
-group being copied, including a word that is written to the macro in the same
-cycle. The copy is then correct whether or not those words have reached the
-macro.
+Each buffered word carries its group number. A late second word never
+triggers an urgent read of its own group, and the copy of a group does not read
+while the buffer holds a word, so that the copy sees the buffered words once
+they have landed in the macro.
 
 Group copy
 ~~~~~~~~~~
@@ -303,50 +309,34 @@ completed group must be copied to the staging queue first. All four words are
 read from the group buffer, because the write data of the completing request
 holds only its own entry.
 
-The completing request opens a copy in its write stage. From the next cycle
-the lane's read port serves the copy by two rules.
+A completion allocates a staging slot in the cycle of the completing write,
+so reads start in the next cycle and word 3 is read after the completing
+write has landed. The read port then serves the copies by two rules.
 
-#. Urgent read. When the write port, in this cycle, writes a word of a bin that
-   has an open copy, and the write belongs to a later group, and the copy has
-   not read that word yet, the read port reads that word in the same cycle.
-   The macro returns the old word.
-#. Otherwise the read port reads the lowest unread word of the oldest open
-   copy.
+#. Urgent read. When the lane's write in this cycle goes to an unread word of
+   a slot that holds an earlier group of the same bin (compared by group
+   number), that word is read in the same cycle. The macro returns the old
+   word.
+#. Otherwise the read port reads the lowest unread word of the oldest slot,
+   unless the write buffer holds a word. A flush group reads only up to its
+   end marker.
 
-A lane has one write port, and at most one urgent read is needed in a cycle.
-Every word is read before any later write reaches it, and word 3 is read after
-the completing write has landed, since no read of a copy is made in the
-completing write cycle. A copy takes at most four read cycles. A lane writes
-at most two halfwords a cycle and completes at most one group in eight cycles
-on average, which leaves the read port half free. Completions in successive
-cycles (two bins of a lane that fill in step) are absorbed by the staging
-queue.
+A lane has one write port, so at most one urgent read is needed in a cycle,
+and every word is read before a later write reaches it. The read data lands in
+the slot two cycles after the read.
 
 Staging queue
 ~~~~~~~~~~~~~
 
-Each lane has a staging queue of complete groups, planned at three slots. A
-slot holds 256 bits of data, the 18-bit group address and the 16-bit halfword
-mask. A group leaves its slot when its second flit has been sent on the link.
-
-A slot is reserved at issue to make sure that a completion never finds the
-queue full. Each bin has a registered near-full flag, written in the write
-stage, which is set while the bin's group has nine halfwords or fewer left.
-Nine is the most that four requests to one bin can add to a group (three
-absolute entries and a delta entry followed by the link). A request to a
-near-full bin with no reservation reserves a free slot or holds. The
-reservation becomes the copy's slot when the bin completes its group and is
-released when no request to the bin is in flight any more. A bin completes at
-most once among the requests in flight. One reservation a bin is enough, and
-requests that complete nothing hold only when the queue is full.
-
-The number of slots is set by the ``peak`` run. Alternating boxes need two
-slots, because each lane completes two groups in successive requests. A
-rotation over N boxes that all fill in step needs about N. The count is the
-smallest at which every phase of ``peak`` holds 990 primitives per 1,000
-cycles.
-
-Figure: see runs/ (staging slots chosen, ``peak`` figure for each phase).
+Each lane has a ring of three staging slots of 256 bits, with the group
+address and the halfword mask. A slot is freed with the second flit of its
+group. Two slots gave 930 to 963 primitives per 1,000 cycles on alternating
+boxes, and three give every phase of the ``peak`` run at least 990 (runs/,
+``peak``). Rotations over several rows with many bins in step stay below 990
+with three slots (897 for five x offsets over three rows, in a slice-level
+run of the RTL), because their completions come in bursts that the link,
+limited by two drain credits and a five-cycle credit loop to 0.4 groups a
+cycle, cannot absorb. Those patterns are not part of the ``peak`` run.
 
 Drain link
 ~~~~~~~~~~
