@@ -16,6 +16,18 @@ module fakeregfile_32x46 (
   reg [2047:0] stuck_name;
   reg [2047:0] own_name;
 
+  // a netlist escapes the flattened instance name, so names are compared
+  // without backslashes and spaces
+  function [2047:0] plain_name(input [2047:0] name);
+    integer i;
+    begin
+      plain_name = 2048'b0;
+      for (i = 255; i >= 0; i = i - 1)
+        if (name[8*i +: 8] != "\\" && name[8*i +: 8] != " " && name[8*i +: 8] != 8'd0)
+          plain_name = {plain_name[2039:0], name[8*i +: 8]};
+    end
+  endfunction
+
   // stuck-at-one on bit 3 of every word read, for the memory test
   initial begin
     stuck = 1'b0;
@@ -23,7 +35,7 @@ module fakeregfile_32x46 (
     own_name = 2048'b0;
     $sformat(own_name, "%m");
     if ($value$plusargs("bist_stuck=%s", stuck_name))
-      stuck = (stuck_name == own_name);
+      stuck = (plain_name(stuck_name) == plain_name(own_name));
   end
 
   always @(posedge wclk)
