@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=peak",
@@ -71,7 +71,7 @@
       "+test=heap",
       "+test=frames",
       "+test=resets",
-      "+test=bist +bist_stuck=bin_writer_tb.dut.u_slice5.u_lane2.u_group_ram.u_macro +bist_bit=46",
+      "+test=bist +bist_stuck=bin_writer_tb.dut.u_slice3.u_lane2.u_group_ram.u_macro +bist_bit=30",
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2"

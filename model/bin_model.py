@@ -2,8 +2,6 @@
 
 GRID = 32
 BINS = GRID * GRID
-CHUNK_BYTES = 512
-CHUNK_HALFWORDS = 256
 ENTRY_HALFWORDS = 254
 FIRST_HEAP_CHUNK = 1024
 MAX_HEAP_CHUNKS = 16384
@@ -13,7 +11,6 @@ DELTA_LIMIT = 32767
 ID_MASK = (1 << 24) - 1
 END = 0xFFFF
 PAD = 0x0000
-ENDED_LINK = 0xFFFFFFFF
 
 REGISTERS = {
     "ID": 0x000,
@@ -44,10 +41,8 @@ STATUS_BITS = {
     "CORE_READY": 8,
 }
 
-IRQ_BITS = {"FLUSH": 0, "HEAP": 1, "BIST": 2, "AXI": 3}
-
 BLOCK_ID = 0x424C5701
-OKAY, SLVERR, DECERR = 0, 2, 3
+OKAY, SLVERR = 0, 2
 
 
 def signed16(value):
@@ -88,10 +83,6 @@ def bin_index(bx, by):
 
 def slice_of(bx, by):
     return (bx % 4) + 4 * (by % 2)
-
-
-def lane_of(bx, by):
-    return (bx // 4) % 4
 
 
 def covered_bins(box):

@@ -52,6 +52,7 @@ module bin_writer_tb;
   localparam int F_MARK1 = 11;
   localparam int F_MARK2 = 12;
   localparam int F_FLAGS = 13;
+  localparam int F_HEAP_NEXT_LOW = 14;
 
   // sustained rates of the requirements: one beat, or one primitive, a cycle less links
   localparam int RATE_GOAL = 990;
@@ -506,7 +507,8 @@ module bin_writer_tb;
     expect_register(PRIMS, prims_expected);
     expect_register(DROPPED, dropped_expected);
     ctl_read(HEAP_NEXT, next);
-    if (int'(next) < 1024 + links || int'(next) > open_limit) begin
+    if (int'(next) < 1024 + links || int'(next) > open_limit ||
+        (!heap_raised && int'(next) < field(f, F_HEAP_NEXT_LOW))) begin
       fail($sformatf("frame %0d: HEAP_NEXT %0d, with %0d links and %0d chunks", f, next, links, open_limit));
     end
     if (!heap_raised && field(f, F_FLAGS) % 2 == 1 && int'(next) != open_limit) begin
@@ -691,7 +693,7 @@ module bin_writer_tb;
   task automatic test_chunks();
     memory.configure(100, 100, 0, 0);
     start_up();
-    run_frames(0, 0);
+    run_frames(0, frame_count - 1);
   endtask
 
   task automatic test_heap();
@@ -828,7 +830,6 @@ module bin_writer_tb;
       fail("no word accepted during the control reset");
     end
     rst_ctl_n = 1;
-    released = cycle;
     ctl_read(HEAP_BASE_LO, value);
     if (value !== 32'h0) fail($sformatf("HEAP_BASE_LO %h after the control reset", value));
     expect_register(HEAP_BASE_HI, 0);
@@ -917,9 +918,7 @@ module bin_writer_tb;
 
   task automatic test_errors();
     logic [31:0] value;
-    int count;
     logic [95:0] access;
-    count = 0;
     memory.configure(100, 100, 0, 0);
     start_up();
     ctl_write(IRQ_ENABLE, 0);
@@ -937,7 +936,6 @@ module bin_writer_tb;
         if (value !== access[31:0]) fail($sformatf("access %0d: %h reads %h, expected %h", k, access[75:64], value,
                                                    access[31:0]));
       end
-      count++;
     end
     ctl_skew = 0;
     if (ctl_irq !== 1'b0) fail("ctl_irq high after the register accesses");
