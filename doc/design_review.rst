@@ -135,20 +135,27 @@ sign-off runs by level and check.
        one-word buffer and the write port, and a halfword is lost. Holding
        issue is too late with three requests in flight.
      - Serious
-     - The write buffer has four words, one for the spanning entry and one for
-       each request in flight when the hold starts. Buffered words are written
-       in free write cycles before issue resumes, and copy reads merge them.
-     - ``span``, assertion in bin_lane that the write buffer never overflows
+     - The write buffer has four words, and issue holds while its words plus
+       the spanning entry in the write stage and every request in flight
+       could exceed them. Buffered words are written in free write cycles and
+       carry their group number, and a copy does not read while the buffer
+       holds a word.
+     - ``span``, assertions ``buffer_room`` and ``read_after_write`` in the
+       slice
    * - 16
      - Boxes alternating between x 0..12 and x 16..28 in row 0 make each lane
        of slice 0 complete two groups in successive requests. With one staging
        register a lane, the second waits at least seven cycles, and 32
        primitives take 39 cycles, 820 per 1,000.
      - Serious
-     - Each lane has a staging queue (three slots planned) and a registered
-       near-full flag for each bin. Issue reserves a slot for a near-full bin
-       and holds only when none is free.
-     - ``peak`` with repeated, alternating and rotating boxes, each at 990
+     - Each lane has a staging queue of three slots, and each bin a registered
+       completion distance. Issue holds only when the bins that can complete
+       among the requests in flight outnumber the free slots. Rotations over
+       several rows with many bins in step stay below 990 (897 for five x
+       offsets over three rows, in a slice-level run of the RTL), and are an
+       open weakness.
+     - ``peak`` with repeated, alternating and rotating boxes: 1000, 1000 and
+       1000 per 1,000 cycles; assertion ``slot_room`` in the slice
    * - 17
      - In the virus run a primitive makes four AXI4 beats, so each slice
        appends one cycle in four. The lane logic and its clock buffers are
@@ -159,7 +166,8 @@ sign-off runs by level and check.
        which slice 0 appends in all four lanes every cycle, the top's from the
        phase with the drain saturated. Both levels are analysed with the same
        limits, and the assembled top counts every slice at that power.
-     - ``workload``, ``bin_slice`` ir, ``bin_writer`` ir
+     - ``workload``, ``bin_slice`` power and ir (0.39%); ``bin_writer`` ir is
+       not run yet, because the top is not routed
    * - 18
      - A frame starts with ``HEAP_CHUNKS`` at 1,100 and is exhausted. Software
        writes 2,048, but the allocator keeps the copy made at frame start, so
@@ -187,5 +195,4 @@ sign-off runs by level and check.
      - All four words are read from the group buffer, word 3 after the
        completing write has landed. A word that a later write is about to
        overwrite is read in the same cycle and gets the old word.
-     - ``span``, ``forward``, assertion in bin_lane that no write reaches an
-       uncopied group word
+     - ``span``, ``forward``, assertion ``copied_before_write`` in the slice
