@@ -74,7 +74,14 @@
     }
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bin_slice/func.sdc",
+      "constraints/bin_slice/shift.sdc",
+      "constraints/bin_slice/capture.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_peak_prims_per_kcycle",
     "claimed": null

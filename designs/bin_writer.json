@@ -93,7 +93,14 @@
     }
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bin_writer/func.sdc",
+      "constraints/bin_writer/shift.sdc",
+      "constraints/bin_writer/capture.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_beats_per_kcycle",
     "claimed": null
