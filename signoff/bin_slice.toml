@@ -57,3 +57,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the four chains are stitched after placement, and scan_en only shifts them"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock multiplexer or reset bypass of its own; the port stays so that every hardened level carries the test controls"
