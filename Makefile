@@ -192,3 +192,19 @@ ci-flow: slice-place slice-equiv slice-check
 
 include flow/bin_writer/bin_writer.mk
 include tests/checks.mk
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/views/bin_slice.lef \
+	    $(TOP)/6_final.gds $(TOP)/6_final.v
+	mkdir -p $(HANDOFF)/bin_slice $(HANDOFF)/bin_writer
+	cp $(SLICE)/6_final.gds $(HANDOFF)/bin_slice/bin_slice.gds
+	cp $(SLICE)/6_final.v $(HANDOFF)/bin_slice/bin_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF)/bin_slice/bin_slice.spef
+	cp $(SLICE)/views/bin_slice.lef $(SLICE)/views/bin_slice_SS.lib $(SLICE)/views/bin_slice_TT.lib \
+	    $(SLICE)/views/bin_slice_FF.lib $(HANDOFF)/bin_slice/
+	cp constraints/bin_slice/*.sdc $(HANDOFF)/bin_slice/
+	cp $(TOP)/6_final.gds $(HANDOFF)/bin_writer/bin_writer.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/bin_writer/bin_writer.v
+	cp constraints/bin_writer/*.sdc $(HANDOFF)/bin_writer/

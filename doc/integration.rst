@@ -254,7 +254,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from a clean checkout and
 writes them under ``build/handoff/bin_writer/`` and
-``build/handoff/bin_slice/``.
+``build/handoff/bin_slice/``. The slice has every view below. The top has its
+GDS, netlist and SDC; its abstract, timing views and SPEF are not made yet.
 
 .. list-table::
    :header-rows: 1
