@@ -16,15 +16,23 @@ module fakeregfile_128x64 (
   reg [2047:0] stuck_name;
   reg [2047:0] own_name;
 
-  // a netlist escapes the flattened instance name, so names are compared
-  // without backslashes and spaces
+  // a netlist escapes the flattened instance name, and a flattening tool
+  // may add u_ prefixes, so names are compared without backslashes, spaces
+  // and u_
   function [2047:0] plain_name(input [2047:0] name);
     integer i;
     begin
       plain_name = 2048'b0;
-      for (i = 255; i >= 0; i = i - 1)
-        if (name[8*i +: 8] != "\\" && name[8*i +: 8] != " " && name[8*i +: 8] != 8'd0)
-          plain_name = {plain_name[2039:0], name[8*i +: 8]};
+      i = 255;
+      while (i >= 0) begin
+        if (i > 0 && name[8*i +: 8] == "u" && name[8*(i-1) +: 8] == "_")
+          i = i - 2;
+        else begin
+          if (name[8*i +: 8] != "\\" && name[8*i +: 8] != " " && name[8*i +: 8] != 8'd0)
+            plain_name = {plain_name[2039:0], name[8*i +: 8]};
+          i = i - 1;
+        end
+      end
     end
   endfunction
 
