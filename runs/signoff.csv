@@ -1,0 +1,24 @@
+name,figure,value
+bin_slice,bench_beats_per_kcycle,995
+bin_slice,bench_cycles,4255
+bin_slice,bench_peak_pattern1_prims_per_kcycle,1000
+bin_slice,bench_peak_pattern2_prims_per_kcycle,1000
+bin_slice,bench_peak_pattern3_prims_per_kcycle,1000
+bin_slice,bench_peak_prims_per_kcycle,1000
+bin_slice,bench_slice_prims_per_kcycle,937
+bin_slice,bench_slice_window_from_ns,149
+bin_slice,bench_slice_window_to_ns,601
+bin_slice,bench_top_window_from_ns,712
+bin_slice,bench_top_window_to_ns,3359
+bin_slice,cell_area_um2,4574.5
+bin_slice,core_area_um2,11032.6
+bin_slice,die_area_um2,11503.6
+bin_slice,excepted_endpoints,0
+bin_slice,exceptions,6
+bin_slice,hold_slack_ns,0.01063
+bin_slice,period_ns,1.176
+bin_slice,power_mw,21.9072
+bin_slice,setup_slack_ns,0.039547
+bin_slice,synth_cells,21195
+bin_slice,timed_endpoints,46968
+bin_slice,wire_length_um,182814
