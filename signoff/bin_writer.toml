@@ -68,8 +68,8 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 workload = "test=workload"
 from_ns = "top_window_from_ns"
 to_ns = "top_window_to_ns"
-sources.VDD = [["M9", 32.673, 20.530], ["M9", 26.423, 20.530], ["M9", 20.173, 20.530], ["M9", 32.673, 120.530], ["M9", 26.423, 120.530], ["M9", 20.173, 120.530], ["M9", 32.673, 220.530], ["M9", 26.423, 220.530], ["M9", 20.173, 220.530], ["M9", 82.673, 70.530], ["M9", 76.423, 70.530], ["M9", 70.173, 70.530], ["M9", 82.673, 170.530], ["M9", 76.423, 170.530], ["M9", 70.173, 170.530], ["M9", 82.673, 270.530], ["M9", 76.423, 270.530], ["M9", 70.173, 270.530], ["M9", 132.673, 20.530], ["M9", 126.423, 20.530], ["M9", 120.173, 20.530], ["M9", 132.673, 120.530], ["M9", 126.423, 120.530], ["M9", 120.173, 120.530], ["M9", 132.673, 220.530], ["M9", 126.423, 220.530], ["M9", 120.173, 220.530], ["M9", 182.673, 70.530], ["M9", 176.423, 70.530], ["M9", 170.173, 70.530], ["M9", 182.673, 170.530], ["M9", 176.423, 170.530], ["M9", 170.173, 170.530], ["M9", 182.673, 270.530], ["M9", 176.423, 270.530], ["M9", 170.173, 270.530], ["M9", 232.673, 20.530], ["M9", 226.423, 20.530], ["M9", 220.173, 20.530], ["M9", 232.673, 120.530], ["M9", 226.423, 120.530], ["M9", 220.173, 120.530], ["M9", 232.673, 220.530], ["M9", 226.423, 220.530], ["M9", 220.173, 220.530], ["M9", 282.673, 70.530], ["M9", 276.423, 70.530], ["M9", 270.173, 70.530], ["M9", 282.673, 170.530], ["M9", 276.423, 170.530], ["M9", 270.173, 170.530], ["M9", 282.673, 270.530], ["M9", 276.423, 270.530], ["M9", 270.173, 270.530], ["M9", 332.673, 20.530], ["M9", 326.423, 20.530], ["M9", 320.173, 20.530], ["M9", 332.673, 120.530], ["M9", 326.423, 120.530], ["M9", 320.173, 120.530], ["M9", 332.673, 220.530], ["M9", 326.423, 220.530], ["M9", 320.173, 220.530], ["M9", 382.673, 70.530], ["M9", 376.423, 70.530], ["M9", 370.173, 70.530], ["M9", 382.673, 170.530], ["M9", 376.423, 170.530], ["M9", 370.173, 170.530], ["M9", 382.673, 270.530], ["M9", 376.423, 270.530], ["M9", 370.173, 270.530]]
-sources.VSS = [["M9", 35.798, 70.530], ["M9", 29.548, 70.530], ["M9", 23.298, 70.530], ["M9", 35.798, 170.530], ["M9", 29.548, 170.530], ["M9", 23.298, 170.530], ["M9", 35.798, 270.530], ["M9", 29.548, 270.530], ["M9", 23.298, 270.530], ["M9", 85.798, 20.530], ["M9", 79.548, 20.530], ["M9", 73.298, 20.530], ["M9", 85.798, 120.530], ["M9", 79.548, 120.530], ["M9", 73.298, 120.530], ["M9", 85.798, 220.530], ["M9", 79.548, 220.530], ["M9", 73.298, 220.530], ["M9", 135.798, 70.530], ["M9", 129.548, 70.530], ["M9", 123.298, 70.530], ["M9", 135.798, 170.530], ["M9", 129.548, 170.530], ["M9", 123.298, 170.530], ["M9", 135.798, 270.530], ["M9", 129.548, 270.530], ["M9", 123.298, 270.530], ["M9", 185.798, 20.530], ["M9", 179.548, 20.530], ["M9", 173.298, 20.530], ["M9", 185.798, 120.530], ["M9", 179.548, 120.530], ["M9", 173.298, 120.530], ["M9", 185.798, 220.530], ["M9", 179.548, 220.530], ["M9", 173.298, 220.530], ["M9", 235.798, 70.530], ["M9", 229.548, 70.530], ["M9", 223.298, 70.530], ["M9", 235.798, 170.530], ["M9", 229.548, 170.530], ["M9", 223.298, 170.530], ["M9", 235.798, 270.530], ["M9", 229.548, 270.530], ["M9", 223.298, 270.530], ["M9", 285.798, 20.530], ["M9", 279.548, 20.530], ["M9", 273.298, 20.530], ["M9", 285.798, 120.530], ["M9", 279.548, 120.530], ["M9", 273.298, 120.530], ["M9", 285.798, 220.530], ["M9", 279.548, 220.530], ["M9", 273.298, 220.530], ["M9", 335.798, 70.530], ["M9", 329.548, 70.530], ["M9", 323.298, 70.530], ["M9", 335.798, 170.530], ["M9", 329.548, 170.530], ["M9", 323.298, 170.530], ["M9", 335.798, 270.530], ["M9", 329.548, 270.530], ["M9", 323.298, 270.530], ["M9", 385.798, 20.530], ["M9", 379.548, 20.530], ["M9", 373.298, 20.530], ["M9", 385.798, 120.530], ["M9", 379.548, 120.530], ["M9", 373.298, 120.530], ["M9", 385.798, 220.530], ["M9", 379.548, 220.530], ["M9", 373.298, 220.530]]
+sources.VDD = [["M9", 18.365, 8.220], ["M9", 12.115, 8.220], ["M9", 5.865, 8.220], ["M9", 18.365, 108.220], ["M9", 12.115, 108.220], ["M9", 5.865, 108.220], ["M9", 18.365, 208.220], ["M9", 12.115, 208.220], ["M9", 5.865, 208.220], ["M9", 18.365, 308.220], ["M9", 12.115, 308.220], ["M9", 5.865, 308.220], ["M9", 68.365, 58.220], ["M9", 62.115, 58.220], ["M9", 55.865, 58.220], ["M9", 68.365, 158.220], ["M9", 62.115, 158.220], ["M9", 55.865, 158.220], ["M9", 68.365, 258.220], ["M9", 62.115, 258.220], ["M9", 55.865, 258.220], ["M9", 118.365, 8.220], ["M9", 112.115, 8.220], ["M9", 105.865, 8.220], ["M9", 118.365, 108.220], ["M9", 112.115, 108.220], ["M9", 105.865, 108.220], ["M9", 118.365, 208.220], ["M9", 112.115, 208.220], ["M9", 105.865, 208.220], ["M9", 118.365, 308.220], ["M9", 112.115, 308.220], ["M9", 105.865, 308.220], ["M9", 168.365, 58.220], ["M9", 162.115, 58.220], ["M9", 155.865, 58.220], ["M9", 168.365, 158.220], ["M9", 162.115, 158.220], ["M9", 155.865, 158.220], ["M9", 168.365, 258.220], ["M9", 162.115, 258.220], ["M9", 155.865, 258.220], ["M9", 218.365, 8.220], ["M9", 212.115, 8.220], ["M9", 205.865, 8.220], ["M9", 218.365, 108.220], ["M9", 212.115, 108.220], ["M9", 205.865, 108.220], ["M9", 218.365, 208.220], ["M9", 212.115, 208.220], ["M9", 205.865, 208.220], ["M9", 218.365, 308.220], ["M9", 212.115, 308.220], ["M9", 205.865, 308.220], ["M9", 268.365, 58.220], ["M9", 262.115, 58.220], ["M9", 255.865, 58.220], ["M9", 268.365, 158.220], ["M9", 262.115, 158.220], ["M9", 255.865, 158.220], ["M9", 268.365, 258.220], ["M9", 262.115, 258.220], ["M9", 255.865, 258.220], ["M9", 318.365, 8.220], ["M9", 312.115, 8.220], ["M9", 305.865, 8.220], ["M9", 318.365, 108.220], ["M9", 312.115, 108.220], ["M9", 305.865, 108.220], ["M9", 318.365, 208.220], ["M9", 312.115, 208.220], ["M9", 305.865, 208.220], ["M9", 318.365, 308.220], ["M9", 312.115, 308.220], ["M9", 305.865, 308.220], ["M9", 368.365, 58.220], ["M9", 362.115, 58.220], ["M9", 355.865, 58.220], ["M9", 368.365, 158.220], ["M9", 362.115, 158.220], ["M9", 355.865, 158.220], ["M9", 368.365, 258.220], ["M9", 362.115, 258.220], ["M9", 355.865, 258.220], ["M9", 418.365, 8.220], ["M9", 412.115, 8.220], ["M9", 405.865, 8.220], ["M9", 418.365, 108.220], ["M9", 412.115, 108.220], ["M9", 405.865, 108.220], ["M9", 418.365, 208.220], ["M9", 412.115, 208.220], ["M9", 405.865, 208.220], ["M9", 418.365, 308.220], ["M9", 412.115, 308.220], ["M9", 405.865, 308.220]]
+sources.VSS = [["M9", 21.490, 58.220], ["M9", 15.240, 58.220], ["M9", 8.990, 58.220], ["M9", 21.490, 158.220], ["M9", 15.240, 158.220], ["M9", 8.990, 158.220], ["M9", 21.490, 258.220], ["M9", 15.240, 258.220], ["M9", 8.990, 258.220], ["M9", 71.490, 8.220], ["M9", 65.240, 8.220], ["M9", 58.990, 8.220], ["M9", 71.490, 108.220], ["M9", 65.240, 108.220], ["M9", 58.990, 108.220], ["M9", 71.490, 208.220], ["M9", 65.240, 208.220], ["M9", 58.990, 208.220], ["M9", 71.490, 308.220], ["M9", 65.240, 308.220], ["M9", 58.990, 308.220], ["M9", 121.490, 58.220], ["M9", 115.240, 58.220], ["M9", 108.990, 58.220], ["M9", 121.490, 158.220], ["M9", 115.240, 158.220], ["M9", 108.990, 158.220], ["M9", 121.490, 258.220], ["M9", 115.240, 258.220], ["M9", 108.990, 258.220], ["M9", 171.490, 8.220], ["M9", 165.240, 8.220], ["M9", 158.990, 8.220], ["M9", 171.490, 108.220], ["M9", 165.240, 108.220], ["M9", 158.990, 108.220], ["M9", 171.490, 208.220], ["M9", 165.240, 208.220], ["M9", 158.990, 208.220], ["M9", 171.490, 308.220], ["M9", 165.240, 308.220], ["M9", 158.990, 308.220], ["M9", 221.490, 58.220], ["M9", 215.240, 58.220], ["M9", 208.990, 58.220], ["M9", 221.490, 158.220], ["M9", 215.240, 158.220], ["M9", 208.990, 158.220], ["M9", 221.490, 258.220], ["M9", 215.240, 258.220], ["M9", 208.990, 258.220], ["M9", 271.490, 8.220], ["M9", 265.240, 8.220], ["M9", 258.990, 8.220], ["M9", 271.490, 108.220], ["M9", 265.240, 108.220], ["M9", 258.990, 108.220], ["M9", 271.490, 208.220], ["M9", 265.240, 208.220], ["M9", 258.990, 208.220], ["M9", 271.490, 308.220], ["M9", 265.240, 308.220], ["M9", 258.990, 308.220], ["M9", 321.490, 58.220], ["M9", 315.240, 58.220], ["M9", 308.990, 58.220], ["M9", 321.490, 158.220], ["M9", 315.240, 158.220], ["M9", 308.990, 158.220], ["M9", 321.490, 258.220], ["M9", 315.240, 258.220], ["M9", 308.990, 258.220], ["M9", 371.490, 8.220], ["M9", 365.240, 8.220], ["M9", 358.990, 8.220], ["M9", 371.490, 108.220], ["M9", 365.240, 108.220], ["M9", 358.990, 108.220], ["M9", 371.490, 208.220], ["M9", 365.240, 208.220], ["M9", 358.990, 208.220], ["M9", 371.490, 308.220], ["M9", 365.240, 308.220], ["M9", 358.990, 308.220], ["M9", 421.490, 58.220], ["M9", 415.240, 58.220], ["M9", 408.990, 58.220], ["M9", 421.490, 158.220], ["M9", 415.240, 158.220], ["M9", 408.990, 158.220], ["M9", 421.490, 258.220], ["M9", 415.240, 258.220], ["M9", 408.990, 258.220]]
 
 [[inserted]]
 hold = { scan_en = 0 }

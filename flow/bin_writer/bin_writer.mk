@@ -3,20 +3,27 @@ TOP := $(BUILD)/bin_writer
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= constraints/bin_writer/func.sdc
 top_sdc_files = $(wildcard $(dir $(TOP_SDC))*.sdc)
-top_flow := flow/bin_writer/setup.tcl $(wildcard flow/lib/*.tcl)
+# the router's own settings for the top stand with the tools
+TOP_PNR_SETTINGS ?= tools/pnr_settings_top.tcl
+top_flow := flow/bin_writer/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_PNR_SETTINGS)
 
-# the slice's views: rough ones from its placement until its own are written
-SLICE_VIEWS ?= $(TOP)/views
+# the slice's views: its own once written, rough ones from its placement
+# until then
+SLICE_VIEWS ?= $(if $(wildcard $(SLICE)/views/bin_slice.lef),$(SLICE)/views,$(TOP)/views)
 slice_view_lef = $(SLICE_VIEWS)/bin_slice.lef
 slice_view_lib = $(SLICE_VIEWS)/bin_slice_SS.lib
 top_env = RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) MACROS= \
-	SLICE_LEF=$(slice_view_lef) SLICE_LIB=$(slice_view_lib)
+	SLICE_LEF=$(slice_view_lef) SLICE_LIB=$(slice_view_lib) PNR_SETTINGS=$(TOP_PNR_SETTINGS)
 
-.PHONY: top-views top-synth top-floorplan top-place top-bumps top-early
+.PHONY: top-views top-synth top-floorplan top-place top-clock top-global-route top-route top-final top-bumps top-early
 top-views: $(TOP)/views/bin_slice.lef
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-clock: $(TOP)/4_cts.odb
+top-global-route: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.gds
 top-early: $(TOP)/reports/early.txt
 
 $(TOP)/views/views.hash: $(SLICE)/3_place.odb $(SLICE)/2_floorplan.plan.tcl $(slice_sdc_files) $(slice_macro_libs) \
@@ -54,6 +61,53 @@ $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb $(top_sdc_files) $(slice_view_lef) $
 
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/3_place.hash
 	$(top_env) $(PNR) flow/bin_writer/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+
+# clock tree and after it every stage repairs both corners
+top_corners := SS FF
+
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(top_sdc_files) $(slice_view_lef) $(slice_view_lib) \
+	    flow/bin_writer/clock.tcl $(top_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs) $(top_corners))
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/4_cts.hash
+	$(top_env) CORNERS="$(top_corners)" $(PNR) flow/bin_writer/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb $(top_sdc_files) $(slice_view_lef) $(slice_view_lib) \
+	    flow/bin_writer/global_route.tcl $(top_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs) $(top_corners))
+
+$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.def $(TOP)/5_1_grt.v &: $(TOP)/5_1_grt.hash
+	$(top_env) CORNERS="$(top_corners)" $(PNR) flow/bin_writer/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+
+$(TOP)/5_route.hash: $(TOP)/5_1_grt.odb $(top_sdc_files) $(slice_view_lef) $(slice_view_lib) \
+	    flow/bin_writer/route.tcl $(top_flow) FORCE
+	$(call inputs_hash,$(PNR) $(slow_libs) $(top_corners))
+
+$(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.hash
+	$(top_env) CORNERS="$(top_corners)" $(PNR) flow/bin_writer/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+
+# slew repaired once more on the extracted wires of the routed layout
+$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.def $(TOP)/5_3_eco.v &: $(TOP)/5_route.odb flow/bin_writer/eco.tcl
+	$(top_env) CORNERS="$(top_corners)" $(PNR) flow/bin_writer/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_3_eco.odb flow/bin_writer/final.tcl
+	$(top_env) $(PNR) flow/bin_writer/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+
+# the top's GDS with the cells' and the slices' layouts; the register files
+# inside the slices have none
+top_gds_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(slice_view_lef)
+top_gds_libraries := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds scripts/top_gds.py
+	klayout -zz -r scripts/top_gds.py -rd def=$< -rd out=$@.new -rd top=bin_writer \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(abspath $(top_gds_lefs))" \
+	    -rd "gds=$(abspath $(top_gds_libraries))" -rd "empty=fakeregfile_*" 2>&1 | tee $(TOP)/logs/6_final_gds.log
+	mv $@.new $@
+
+# picture of the routed top for the documents
+doc/bin_writer.png: $(TOP)/6_final.def flow/bin_writer/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ WIDTH=800 SLICE_LEF=$(slice_view_lef) \
+	    openroad -no_splash -exit flow/bin_writer/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
 
 # the grid's bump sources into the sign-off configuration, after a change of the grid
 top-bumps: $(TOP)/2_floorplan.bumps.toml

@@ -17,17 +17,27 @@ proc on_grid {value step} {
     return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+proc below_grid {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
 # outline from the slice's size: the strip, then four columns of slices
 # behind plain channels, and a margin on the other three sides
+# The margins north and south of the rows carry the links to the far slices
+# of each row on M2, M4 and M6 beside the kept M6 bands over the first
+# column, which alone overflowed at global route, so they are 16 um wide.
+# The channels take the widest the plan allows, 12 um, because the repeaters
+# of the links to the far slices stand in them.
 set slice [[ord::get_db] findMaster bin_slice]
 set slice_width [microns [$slice getWidth]]
 set slice_height [microns [$slice getHeight]]
 set strip_width [on_grid 20.0 $site_width]
-set channel [on_grid 10.0 $site_width]
-set margin [on_grid 5.4 $row_height]
+set channel [below_grid 12.0 $site_width]
+set row_channel [below_grid 12.0 $row_height]
+set margin [on_grid 16.2 $row_height]
 set edge 1.08
 set core_width [on_grid [expr {$strip_width + 4 * ($channel + $slice_width) + $margin}] $site_width]
-set core_height [on_grid [expr {2 * ($slice_height + $margin) + $channel}] $row_height]
+set core_height [on_grid [expr {2 * ($slice_height + $margin) + $row_channel}] $row_height]
 set die_width [expr {$core_width + 2 * $edge}]
 set die_height [expr {$core_height + 2 * $edge}]
 puts [format "outline: slice %.3f x %.3f um, channel %.3f, strip %.3f; die %.3f x %.3f um" \
@@ -51,7 +61,7 @@ foreach inst [$block getInsts] {
         error "floorplan: unexpected slice instance [$inst getName]"
     }
     set x [expr {$first_column + ($index % 4) * ($slice_width + $channel)}]
-    set y [expr {$south_row + ($index / 4) * ($slice_height + $channel)}]
+    set y [expr {$south_row + ($index / 4) * ($slice_height + $row_channel)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     $inst setPlacementStatus FIRM
     lappend slices $inst
@@ -60,23 +70,11 @@ if {[llength $slices] != 8} {
     error "floorplan: [llength $slices] slices instead of 8"
 }
 
-# rows only in the strip, the channel between the rows and the margins: the
-# pieces in the channels between columns are too short for taps and go
+# rows everywhere outside the slices, the short pieces in the channels
+# between columns too, which hold the repeaters of the links; each of those
+# gets a tap at both ends
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
-
-# the synthesized logic stays in the strip; buffers of later steps are free
-set strip [odb::dbRegion_create $block strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [ord::microns_to_dbu $edge] [ord::microns_to_dbu $edge] \
-    [ord::microns_to_dbu [expr {$edge + $strip_width}]] [ord::microns_to_dbu [expr {$edge + $core_height}]]
-set strip_group [odb::dbGroup_create $strip strip]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-        $strip_group addInst $inst
-    }
-}
+    -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 4
 
 # pins: stream, control and test on the west edge, the write master on the
 # north edge above the strip and the first column; the core clock enters at
@@ -84,11 +82,28 @@ foreach inst [$block getInsts] {
 set north_end [expr {$first_column + $slice_width}]
 set_io_pin_constraint -pin_names [get_ports {axi_*}] -region top:0-$north_end
 set_io_pin_constraint -pin_names [get_ports {prim_* ctl_* test_mode scan_* clk_ctl clk_test rst_*}] -region left:*
-set trunk_y [expr {$south_row + $slice_height + $channel / 2}]
+set trunk_y [expr {$south_row + $slice_height + $row_channel / 2}]
 place_pin -pin_name clk_core -layer M6 -location [list 0 $trunk_y] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 source [file join [file dirname [info script]] grid.tcl]
+
+# scan flops in place of the plain ones; the chains follow a first placement
+scan_replace_flops scan_en
+
+# the synthesized logic stays in the strip, the scan flops included, which
+# are new instances; buffers of later steps are free
+set strip [odb::dbRegion_create $block strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [ord::microns_to_dbu $edge] [ord::microns_to_dbu $edge] \
+    [ord::microns_to_dbu [expr {$edge + $strip_width}]] [ord::microns_to_dbu [expr {$edge + $core_height}]]
+set strip_group [odb::dbGroup_create $strip strip]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
+        $strip_group addInst $inst
+    }
+}
 
 report_stage_design 2_floorplan
 save_stage 2_floorplan

@@ -39,6 +39,8 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # default via arrays between these straps break the spacing of the cuts
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+# the rows in the channels between columns have M5 straps but no M6
+add_pdn_connect -grid top -layers {M5 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -47,16 +49,17 @@ define_pdn_grid -name slices -macro -cells bin_slice -voltage_domains CORE -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # the M6 tracks over the slices are the top's signal bands, and the slices'
-# pins are reached through the channels west of them, so blockages that
-# stand only while the grid is built keep the M5 and M6 straps off both
+# M6 pins are reached through the channels west of them, so blockages that
+# stand only while the grid is built keep the M6 straps off both and the M5
+# straps off the slices
 set blockages {}
 set reach [ord::microns_to_dbu $channel]
 foreach inst $slices {
     set box [$inst getBBox]
-    foreach layer {M5 M6} {
-        lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-            [expr {[$box xMin] - $reach}] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [expr {[$box xMin] - $reach}] [$box yMin] [$box xMax] [$box yMax]]
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 pdngen
 foreach blockage $blockages {

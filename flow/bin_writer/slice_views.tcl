@@ -46,8 +46,10 @@ if {$corner eq "SS"} {
 }
 
 # timing view of one corner, without port drivers, which a timing model
-# would count into every arc
+# would count into every arc; from a database with a clock tree the view
+# carries the tree's latency
 set port_drivers 0
+set clock_tree_built [expr {[info exists ::env(SLICE_TREE)] && $::env(SLICE_TREE)}]
 read_constraints $::env(SLICE_SDC)
 estimate_parasitics -placement
 write_timing_model -cell_name bin_slice -library_name bin_slice_$corner $views/bin_slice_$corner.lib

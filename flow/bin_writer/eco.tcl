@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 5_route
+router_settings
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock M5-M7
+foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    read_spef -corner $corner $results/5_route.spef
+}
+
+# slew on the extracted wires
+# The estimates of global routing read the slew of the long links over the
+# slices and of the scan_en tree up to a fifth below the extraction, and the
+# setup repair had sized those drivers down for area, so they are repaired
+# once more on the routed layout.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# the wires over the slices take no new buffers, so a repeater whose wire
+# misses the slew limit drives it with the strongest buffer instead
+with_output_to_variable findings {report_check_types -max_slew -violators}
+set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set upsized 0
+foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $findings] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+        continue
+    }
+    set driver [[$block findNet [get_full_name $net]] getFirstOutput]
+    if {$driver eq "NULL" || ![string match link_repeater* [[$driver getInst] getName]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne [$stronger getName]} {
+        $inst swapMaster $stronger
+        incr upsized
+    }
+}
+puts "eco: $upsized repeaters upsized"
+unset_case_analysis [get_ports {scan_en test_mode clk_test}]
+repair_design -slew_margin 5
+read_constraints $::env(SDC_FILE)
+detailed_placement
+
+# the wires of every net at a changed or new cell are routed again
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco: $changed cells changed or added"
+global_route -end_incremental
+detailed_route -output_drc $reports/5_3_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+set filler_cells {}
+foreach vt {L SL R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $filler_cells
+global_connect
+check_placement_legal $reports/5_3_eco.placement.txt
+check_supplies VDD VSS $reports/5_3_eco.grid
+save_stage 5_3_eco
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_3_eco.spef
+foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    read_spef -corner $corner $results/5_3_eco.spef
+}
+report_stage_timing 5_3_eco
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.electrical.txt
+report_stage_design 5_3_eco
