@@ -38,8 +38,8 @@ named in the last column give the paths, causes and fixes.
    * - first full pass
      - slice
      - GDS, sign-off
-     - +65.3 / 0
-     - +10.4
+     - +39.5 / 0
+     - +10.6
      - 0
      - 0
      - 11,504 die, 4,550 cells
@@ -70,4 +70,13 @@ named in the last column give the paths, causes and fixes.
      - 139,214; 48,403; 63,549
      -
      - 419.4 x 314.8 um die
+     - ``bin_writer_layout.rst``
+   * - routed, fourth floorplan
+     - top
+     - GDS; timing and layout groups of sign-off
+     - +75.8 / 0
+     - +9.2
+     - 716 (cleared by detailed route)
+     - 0
+     - 427.2 x 316.4 um die
      - ``bin_writer_layout.rst``

@@ -23,26 +23,27 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +65.3 ps, hold +10.4 ps, all modes, SS and FF | slice sign-off, `runs/bin_slice_signoff.rst` |
-| Clock, top | 1.176 ns / 2.352 ns | placed and clock tree: setup +32.7 ps SS, hold +6.9 ps FF; not routed | top clock tree, `runs/bin_writer_layout.rst` |
+| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +39.5 ps, hold +10.6 ps, all modes, SS and FF | slice sign-off, `runs/bin_slice_signoff.rst` |
+| Clock, top | 1.176 ns / 2.352 ns | routed: setup +75.8 ps SS, hold +9.2 ps FF (flow); sign-off slack passes, slices by their views | top layout, `runs/bin_writer_layout.rst` |
 | Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench, sign-off of the sources |
 | Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench, sign-off of the sources |
-| Skew in a slice | 80 ps | 37.7 ps (sign-off), 42.1 ps SS (flow) | slice sign-off |
-| Skew across the hierarchy | 100 ps | 126.9 ps SS, top placed only: open | `scripts/flat_timing.tcl` on the clock-tree top |
-| SLVT share | 32% of cells | 3.2% (slice) | `scripts/check_layout.py` |
-| Slice outline | 1.6:1, long side vertical, 52% start | 82.7 x 132.3 um core, 1.601:1, 51.8% start, 55.7% final | `make slice-check`, slice sign-off |
+| Skew in a slice | 80 ps | 36.7 ps (sign-off), 42.7 ps SS (flow) | slice sign-off, `scripts/check_layout.py` |
+| Skew across the hierarchy | 100 ps | about 99 ps SS from the slices' views; 126.9 ps flat on the earlier clock-tree top: open | `scripts/flat_timing.tcl` |
+| SLVT share | 32% of cells | 2.1% (slice) | `scripts/check_layout.py` |
+| Slice outline | 1.6:1, long side vertical, 52% start | 82.7 x 132.3 um core, 1.601:1, 51.8% start, 55.9% final | `make slice-check`, slice sign-off |
 | Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, 704 of 2,101 M6 tracks kept (33.5%) | `scripts/check_layout.py` |
-| IR drop, slice | 0.6% at the virus power | 0.39% (3.0 mV), estimate | slice sign-off |
-| IR drop, top | 1.8% | not run: top not routed | |
+| IR drop, slice | 0.6% at the virus power | 0.393% (3.0 mV), estimate | slice sign-off |
+| IR drop, top | 1.8% | 0.72% (5.6 mV) at 180 mW, estimate | top ir, `runs/bin_writer_layout.rst` |
 | Cells | about 25,000 a slice, 13,000 top | 21,195 slice, 11,949 top (synthesis) | `runs/depth.rst`, slice sign-off |
 | Power, slice virus window | | 21.9 mW at FF, estimate | slice sign-off |
 
 ## Status
 
-The slice is routed to GDS and signed off except for the items in
-`signoff/pending`. The top is placed with its clock tree but does not yet
-route: global routing overflows over the first column of the north row
-(`runs/bin_writer_layout.rst`). The design is not signed off.
+Both levels are routed to GDS. The slice's whole sign-off passes every
+check but mutants and gate-level simulation. The top's timing and layout
+checks pass on its routed layout; its whole run and the flat skew across the
+hierarchy are open. The design is not signed off: `signoff/pending` lists
+what is open.
 
 ## Layout of the repository
 
