@@ -95,11 +95,6 @@ names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
 reason = "every write is one INCR beat of 32 bytes"
 
 [[allow]]
-what = "constant_output"
-names = ["ctl_bresp[0]", "ctl_rresp[0]"]
-reason = "the control port answers OKAY or SLVERR, whose low bit is 0"
-
-[[allow]]
 what = "unread_input"
 names = ["prim_data[89]", "prim_data[90]", "prim_data[91]", "prim_data[92]", "prim_data[93]", "prim_data[94]", "prim_data[95]"]
 reason = "reserved bits of the primitive word"
