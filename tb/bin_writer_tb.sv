@@ -748,10 +748,34 @@ module bin_writer_tb;
     prim_hold = 0;
   endtask
 
+  // raises HEAP_CHUNKS by a few chunks at a time until the flush ends, so that chunks
+  // still reach slices that have begun to empty their free lists
+  task automatic raise_during_flush(int step, int pause);
+    while (ctl_irq !== 1'b1) begin
+      open_limit = chunks_in_use(programmed_chunks + step);
+      heap_raised = 1;
+      memory.widen_frame(open_base + longint'(open_limit) * 512);
+      ctl_write(HEAP_CHUNKS, programmed_chunks + step);
+      programmed_chunks += step;
+      cycles(pause);
+    end
+  endtask
+
   task automatic test_frames();
     logic [31:0] status;
+    logic [31:0] idle_next;
+    int links;
+    int missing;
+    int ended;
     memory.configure(100, 100, 0, 0);
     start_up();
+
+    // chunks taken by an idle frame straight after reset
+    open_frame(4);
+    close_frame(4);
+    ctl_read(HEAP_NEXT, idle_next);
+    $display("frames: an idle frame takes %0d chunks", idle_next - 1024);
+    if (idle_next < 1024 + 8 * 16) fail($sformatf("HEAP_NEXT %0d after an idle frame", idle_next));
 
     // heap registers written in mid-frame wait for the next frame
     open_frame(0);
@@ -765,7 +789,17 @@ module bin_writer_tb;
     open_frame(1);
     wait_words_left(field(1, F_COUNT) - 30, 20000, "frame 1");
     check_exhausted("frame 1");
-    close_frame(1);
+
+    // heap raised in steps during the flush
+    flush_frame(1);
+    fork
+      wait_flush(1, WALK_STRICT, links, missing, ended);
+      raise_during_flush(3, 24);
+    join
+    check_closed_frame(1, field(1, F_PRIMS), 0, links);
+    ctl_read(HEAP_NEXT, status);
+    $display("frames: HEAP_NEXT %0d after the flush of frame 1", status);
+    clear_irq(IRQ_FLUSH);
     check_again(0, chunks_in_use(field(0, F_CHUNKS)));
 
     open_frame(2);
@@ -780,6 +814,10 @@ module bin_writer_tb;
     close_frame(4);
     read_status(status);
     if (status[FRAME_OPEN] !== 1'b0) fail("a frame is open after the last flush");
+
+    // every chunk emptied or dropped at a flush returns its credit, so the same idle
+    // frame takes as many chunks as it did after reset
+    expect_register(HEAP_NEXT, idle_next);
   endtask
 
   task automatic test_resets();
