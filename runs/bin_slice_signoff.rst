@@ -63,3 +63,14 @@ first-write compare of ``bin_lane``, a reset value of ``read_addr``, the
 credit of a chunk dropped while the free list is cleared, the pending-slot
 choice of ``group_drain`` and the second-half select of ``bin_lane``. They
 stand in ``signoff/pending``.
+
+A check in the ``frames`` run then made the free-list credit mutant fail: it
+raises ``HEAP_CHUNKS`` while a flush runs, so that refill chunks arrive while
+the slices empty their free lists, and compares ``HEAP_NEXT`` after an idle
+frame exactly. ``signoff run signoff/bin_slice.toml --only mutants`` on that
+bench caught 26 of 30 (86.7%) and 18 of 20 in control logic (90%). The
+survivors 14, 15, 27 and 31 are not visible at the ports as far as the RTL
+was read: a tail bit of the first-write compare that only a bin pointing at
+another bin's first chunk would show, a reset value masked by its valid bit,
+a pending-slot choice that only delays reads, and a second-half write that a
+later entry or the drain mask always covers.
