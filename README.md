@@ -39,11 +39,28 @@ estimates.
 
 ## Status
 
-Both levels are routed to GDS. The slice's whole sign-off passes every
-check but mutants and gate-level simulation. The top's timing and layout
-checks pass on its routed layout; its whole run and the flat skew across the
-hierarchy are open. The design is not signed off: `signoff/pending` lists
-what is open.
+Both levels are routed to GDS. The design is not signed off, and
+`signoff/pending` lists what is open.
+
+- Slice: the whole sign-off of the routed layout passed every check but
+  gate-level simulation, whose failing run is mended in the macro models
+  and not yet judged again (`runs/bin_slice_signoff.rst`). Mutants, run
+  again after a new check, catch 26 of 30.
+- Top: a whole sign-off of the routed layout passed slack, electrical,
+  clocks, sdc, constrained, exceptions, routing, lvs, grid, placement,
+  macros, power, ir, bench, coverage, equiv and rtl. It failed crossings
+  (the raw core reset reaches clock-gate enables through the synchronizer's
+  merged bypass), gate-level simulation (a slice assertion is live before
+  reset from a random start) and structure (a stale allowance, since
+  removed and passed in a run of its own). Its drc and mutants had not
+  ended when this was written.
+- Flat timing across the hierarchy was run only on the top before routing
+  (126.9 ps of skew against 100).
+- The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
+  rotating pattern falls to 902 and 960 at depths 4 and 8.
+- The locked limits give 50,000 planned cells for the slice and 26,000 for
+  the top, twice the requirements' estimates of 25,000 and 13,000. They are
+  copied unchanged, and the figure is open with the limits' owner.
 
 ## Layout of the repository
 
