@@ -52,8 +52,8 @@ Both levels are routed to GDS. The design is not signed off, and
   (the raw core reset reaches clock-gate enables through the synchronizer's
   merged bypass), gate-level simulation (a slice assertion is live before
   reset from a random start) and structure (a stale allowance, since
-  removed and passed in a run of its own). Its drc and mutants had not
-  ended when this was written.
+  removed and passed in a run of its own). Its mutants passed; its drc had
+  not ended when this was written.
 - Flat timing across the hierarchy was run only on the top before routing
   (126.9 ps of skew against 100).
 - The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
