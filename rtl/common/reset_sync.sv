@@ -21,8 +21,30 @@ module reset_sync (
     port_stage_n <= first_stage_n & second_stage_n;
   end
 
-  // scan controls the reset directly from the pin
-  assign rst_n = test_mode ? reset_pin_n : second_stage_n;
-  assign port_rst_n = test_mode ? reset_pin_n : port_stage_n;
+  // scan controls the reset directly from the pin. The choice is built from kit cells, which synthesis
+  // keeps as they stand, so that test_mode = 0 cuts the pin off from the reset tree in the functional
+  // mode's case analysis; merged into the logic behind it, the pin reached the clock gates' enables.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_rst_select (
+    .A1 (test_mode),
+    .A2 (reset_pin_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage_n),
+    .Y  (rst_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_port_rst_select (
+    .A1 (test_mode),
+    .A2 (reset_pin_n),
+    .B1 (test_mode_n),
+    .B2 (port_stage_n),
+    .Y  (port_rst_n)
+  );
 
 endmodule

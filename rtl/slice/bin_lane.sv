@@ -506,8 +506,18 @@ module bin_lane #(
     .bist_write_data   (bist_group_write_data)
   );
 
-  // checks
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !(buffer_push && !buffer_pop && buffer_count == 3'd4));
-  spare_reserved: assert property (@(posedge clk) disable iff (!rst_n) !(handoff && starved && !starve));
+`ifndef SYNTHESIS
+  // checks, from the first reset on: before it the registers hold any value
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(buffer_push && !buffer_pop && buffer_count == 3'd4));
+  spare_reserved: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(handoff && starved && !starve));
+`endif
 
 endmodule

@@ -151,7 +151,17 @@ module free_list (
     end
   end
 
-  // checks
-  list_room: assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 5'd16));
+`ifndef SYNTHESIS
+  // checks, from the first reset on: before it the registers hold any value
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  list_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && count == 5'd16));
+`endif
 
 endmodule

@@ -306,11 +306,21 @@ module group_drain #(
 
   assign empty = (slot_valid == '0) & !second & !dr_valid;
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset: before it the registers hold any value
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks: a completion finds a free slot, a write of a later group never reaches a
   // word that is neither copied nor read in that cycle, and a late write of the slot's
   // own group never meets or follows the read of its word
   for (genvar l = 0; l < 4; l++) begin : g_check
-    slot_room: assert property (@(posedge clk) disable iff (!rst_n) !(complete_valid[l] && slot_count[l] == 2'(SLOTS)));
+    slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(complete_valid[l] && slot_count[l] == 2'(SLOTS)));
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic  same_word;
@@ -319,11 +329,12 @@ module group_drain #(
       assign same_word = group_write[l] && slot_valid[l][s] && slot_bin[l][s] == group_write_addr[l][6:2];
       assign read_here = group_read[l] && read_slot[l] == SLOT_BITS'(s) && read_word[l] == group_write_addr[l][1:0];
 
-      copied_before_write: assert property (@(posedge clk) disable iff (!rst_n)
+      copied_before_write: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !(same_word && slot_group[l][s][3:0] != group_write_number[l] && !slot_issued[l][s][group_write_addr[l][1:0]] && !read_here));
-      read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+      read_after_write: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !(same_word && slot_group[l][s][3:0] == group_write_number[l] && (slot_issued[l][s][group_write_addr[l][1:0]] || read_here)));
     end
   end
+`endif
 
 endmodule

@@ -155,7 +155,17 @@ module prim_queue #(
     end
   end
 
-  // checks
-  input_room: assert property (@(posedge clk) disable iff (!rst_n) !(bc_valid && input_valid && !push));
+`ifndef SYNTHESIS
+  // checks, from the first reset on: before it the registers hold any value
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  input_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(bc_valid && input_valid && !push));
+`endif
 
 endmodule
