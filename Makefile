@@ -20,7 +20,8 @@ slow_libs := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM
 dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF*
 
 .PHONY: all ci ci-flow FORCE
-all: ci-flow
+# both levels to GDS and the hand-off views of each
+all: handoff
 ci:
 	$(PYTHON) tests/run_ci.py --jobs $(THREADS)
 
@@ -88,7 +89,6 @@ slice-views: $(SLICE)/views/bin_slice.lef
 slice-layout-check: $(SLICE)/reports/layout_check.txt
 slice-signoff: $(SLICE)/reports/signoff.txt
 slice-pictures: runs/bin_slice_layout.png runs/bin_slice_drop_VDD.png runs/bin_slice_drop_VSS.png
-signoff: slice-signoff
 
 $(SLICE)/4_cts.hash: $(SLICE)/3_place.odb $(slice_sdc_files) $(slice_macro_libs) flow/bin_slice/clock.tcl $(slice_flow) FORCE
 	$(call inputs_hash,$(PNR) $(slow_libs))
@@ -193,12 +193,19 @@ ci-flow: slice-place slice-equiv slice-check
 include flow/bin_writer/bin_writer.mk
 include tests/checks.mk
 
-# hand-off views of both levels
+# sign-off of both levels, one whole run at a time, then the project's own
+# checks on the routed netlists and the sign-off's parasitics
+.PHONY: signoff
+signoff: slice-signoff top-signoff
+	$(MAKE) checks CHECK_SLICE_NETLIST=$(SLICE)/6_final.v CHECK_TOP_NETLIST=$(TOP)/6_final.v
+
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, SPEF and constraints
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/views/bin_slice.lef \
-	    $(TOP)/6_final.gds $(TOP)/6_final.v
-	mkdir -p $(HANDOFF)/bin_slice $(HANDOFF)/bin_writer
+	    $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_ABSTRACT)/bin_writer.lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bin_slice $(HANDOFF)/bin_writer
 	cp $(SLICE)/6_final.gds $(HANDOFF)/bin_slice/bin_slice.gds
 	cp $(SLICE)/6_final.v $(HANDOFF)/bin_slice/bin_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/bin_slice/bin_slice.spef
@@ -207,4 +214,8 @@ handoff: $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/
 	cp constraints/bin_slice/*.sdc $(HANDOFF)/bin_slice/
 	cp $(TOP)/6_final.gds $(HANDOFF)/bin_writer/bin_writer.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/bin_writer/bin_writer.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/bin_writer/bin_writer.spef
+	cp $(TOP_ABSTRACT)/bin_writer.lef $(TOP_ABSTRACT)/bin_writer_SS.lib $(TOP_ABSTRACT)/bin_writer_TT.lib \
+	    $(TOP_ABSTRACT)/bin_writer_FF.lib $(HANDOFF)/bin_writer/
 	cp constraints/bin_writer/*.sdc $(HANDOFF)/bin_writer/
+	ls -l $(HANDOFF)/bin_slice $(HANDOFF)/bin_writer

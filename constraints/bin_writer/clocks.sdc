@@ -23,7 +23,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the top's timing views are written with port_drivers at 0, because a
+# timing model counts the clock pin's driver into every arc
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers, which

@@ -90,7 +90,7 @@ $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.hash
 $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.def $(TOP)/5_3_eco.v &: $(TOP)/5_route.odb flow/bin_writer/eco.tcl
 	$(top_env) CORNERS="$(top_corners)" $(PNR) flow/bin_writer/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_3_eco.odb flow/bin_writer/final.tcl
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_3_eco.odb flow/bin_writer/final.tcl
 	$(top_env) $(PNR) flow/bin_writer/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
 
 # the top's GDS with the cells' and the slices' layouts; the register files
@@ -121,3 +121,36 @@ $(TOP)/reports/early.txt: $(TOP_EARLY) $(slice_view_lef) $(slice_view_lib) $(top
 	signoff run signoff/bin_writer.toml --early $(TOP_EARLY) -D slice_views=$(SLICE_VIEWS) -j $(THREADS) \
 	    2>&1 | tee $@.new
 	mv $@.new $@
+
+# SLVT share, utilization, pin sides and routing layers of the routed top
+top_cell_lefs := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(slice_view_lef)
+.PHONY: top-layout-check top-abstract top-signoff top-pictures
+top-layout-check: $(TOP)/reports/layout_check.txt
+$(TOP)/reports/layout_check.txt: $(TOP)/6_final.def signoff/bin_writer.limits.toml scripts/check_top_layout.py \
+	    scripts/check_layout.py scripts/check_floorplan.py
+	$(PYTHON) scripts/check_top_layout.py --def $< --limits signoff/bin_writer.limits.toml \
+	    $(top_cell_lefs:%=--lef %) | tee $@.new
+	mv $@.new $@
+
+# the top's abstract and timing views for the hand-off, one corner a session
+TOP_ABSTRACT := $(TOP)/abstract
+top-abstract: $(TOP_ABSTRACT)/bin_writer.lef
+$(TOP_ABSTRACT)/bin_writer.lef $(TOP_ABSTRACT)/bin_writer_SS.lib $(TOP_ABSTRACT)/bin_writer_TT.lib $(TOP_ABSTRACT)/bin_writer_FF.lib &: \
+	    $(TOP)/6_final.odb $(TOP)/6_final.spef flow/bin_writer/views.tcl $(top_sdc_files)
+	for corner in SS TT FF; do \
+	    $(top_env) CORNERS=$$corner VIEWS_DIR=$(TOP_ABSTRACT) $(PNR) flow/bin_writer/views.tcl \
+	    2>&1 | tee $(TOP)/logs/7_views_$$corner.log; \
+	done
+
+# sign-off of the top, after the slice's own, which it counts (check levels)
+$(TOP)/reports/signoff.txt: $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/reports/layout_check.txt \
+	    $(SLICE)/reports/signoff.txt FORCE
+	signoff run signoff/bin_writer.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $@.new
+	mv $@.new $@
+top-signoff: $(TOP)/reports/signoff.txt
+
+# drop maps of the top at the virus load, from its last sign-off run
+top-pictures: doc/bin_writer.png runs/bin_writer_drop_VDD.png runs/bin_writer_drop_VSS.png
+runs/bin_writer_drop_%.png: $(BUILD)/signoff/bin_writer/ir/%.voltage.csv scripts/drop_map.py
+	$(KLAYOUT_PYTHON) scripts/drop_map.py --voltages $< --supply 0.77 $(if $(filter VSS,$*),--ground) \
+	    --title "bin_writer $* drop" --out $@

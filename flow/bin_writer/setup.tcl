@@ -15,6 +15,9 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
     foreach corner $::env(CORNERS) {
         read_liberty -corner $corner [regsub {_SS\.lib$} $::env(SLICE_LIB) _$corner.lib]
     }
+} elseif {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] == 1} {
+    # one corner alone, as for the timing views
+    read_liberty [regsub {_SS\.lib$} $::env(SLICE_LIB) _$::env(CORNERS).lib]
 } else {
     read_liberty $::env(SLICE_LIB)
 }

@@ -30,7 +30,7 @@ def write_defines(path, defines):
 
 
 def simulate(simulator, options, sources, top, plusargs, work, log_name, timeout):
-    work = pathlib.Path(work)
+    work = pathlib.Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     file_list = work / f"{log_name}.f"
     file_list.write_text("".join(f"{pathlib.Path(source).resolve()}\n" for source in sources))
