@@ -15,10 +15,10 @@ module reset_sync (
     second_stage_n <= first_stage_n;
   end
 
-  // the copy for the port handshakes falls with the reset and rises a cycle after it, so synthesis keeps
-  // it apart from the large reset tree
+  // the copy for the port handshakes falls with the reset and rises a cycle after it. It is taken
+  // behind the second stage, because the first stage must feed nothing but the second.
   always_ff @(posedge clk) begin
-    port_stage_n <= first_stage_n & second_stage_n;
+    port_stage_n <= second_stage_n;
   end
 
   // scan controls the reset directly from the pin. The choice is built from kit cells, which synthesis
@@ -39,11 +39,12 @@ module reset_sync (
     .Y  (rst_n)
   );
 
-  AO22x1_ASAP7_75t_R u_port_rst_select (
-    .A1 (test_mode),
-    .A2 (reset_pin_n),
-    .B1 (test_mode_n),
-    .B2 (port_stage_n),
+  AO32x1_ASAP7_75t_R u_port_rst_select (
+    .A1 (test_mode_n),
+    .A2 (second_stage_n),
+    .A3 (port_stage_n),
+    .B1 (test_mode),
+    .B2 (reset_pin_n),
     .Y  (port_rst_n)
   );
 
