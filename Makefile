@@ -40,7 +40,8 @@ $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_lib.py
 
 # slice
 SLICE := $(BUILD)/bin_slice
-SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+# the slice uses the clock-gate wrapper alone of the common modules
+SLICE_RTL ?= rtl/common/clock_gate.sv $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDC ?= constraints/bin_slice/func.sdc
 SLICE_MACROS := fakeregfile_32x46 fakeregfile_128x64
 slice_macro_libs := $(SLICE_MACROS:%=$(BUILD)/lib/%.lib)
