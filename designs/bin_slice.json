@@ -2,6 +2,8 @@
   "top": "bin_slice",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
     "rtl/slice/bin_lane.sv",
     "rtl/slice/bin_slice.sv",
     "rtl/slice/bin_state_ram.sv",
