@@ -245,11 +245,12 @@ proc delay_loads {name pins} {
 
 set tolerance 10.0
 
-# taps: the near columns wait for the far ones
+# taps: the near columns wait for the far ones, by the later slice of each
 for {set round 0} {$round < 12} {incr round} {
     set arrivals {}
     for {set column 0} {$column < $columns} {incr column} {
-        lappend arrivals [rise_arrival [[lindex $slices $column] getName]/clk]
+        lappend arrivals [tcl::mathfunc::max [rise_arrival [[lindex $slices $column] getName]/clk] \
+            [rise_arrival [[lindex $slices [expr {$column + $columns}]] getName]/clk]]
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
     set moved 0
@@ -260,6 +261,30 @@ for {set round 0} {$round < 12} {incr round} {
         }
     }
     puts [format "clock: tap arrivals %s ps" [join [lmap a $arrivals {format %.1f $a}] { }]]
+    if {!$moved} {
+        break
+    }
+}
+
+# slices: each early slice waits by a buffer beside its own clock pin
+# A buffer shared by the two slices of a column stood at the first one's pin
+# and reached the other over the channel between the rows, which made the
+# north row 60 ps later than the south row.
+proc slice_arrivals {} {
+    return [lmap slice $::slices {rise_arrival [$slice getName]/clk}]
+}
+
+for {set round 0} {$round < 12} {incr round} {
+    set arrivals [slice_arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set moved 0
+    foreach slice $slices arrival $arrivals {
+        if {$latest - $arrival > $tolerance} {
+            delay_loads clock_slice_delay [list [$slice findITerm clk]]
+            incr moved
+        }
+    }
+    puts [format "clock: slice arrivals %s ps" [join [lmap a $arrivals {format %.1f $a}] { }]]
     if {!$moved} {
         break
     }
@@ -278,9 +303,8 @@ for {set round 0} {$round < 40} {incr round} {
         set buffer [delay_loads clock_strip_delay $strip_loads]
         set strip_loads [list [$buffer findITerm A]]
     } else {
-        for {set column 0} {$column < $columns} {incr column} {
-            delay_loads clock_slice_delay [list [[lindex $slices $column] findITerm clk] \
-                [[lindex $slices [expr {$column + $columns}]] findITerm clk]]
+        foreach slice $slices {
+            delay_loads clock_slice_delay [list [$slice findITerm clk]]
         }
     }
 }

@@ -45,6 +45,14 @@ foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]
 puts "eco: $upsized repeaters upsized"
 unset_case_analysis [get_ports {scan_en test_mode clk_test}]
 repair_design -slew_margin 5
+
+# hold on the extracted wires, with scan_en free so that the shift paths
+# count too; the routed tree moved a few ends of the reset and drain links
+# under 0 at SS, which the estimates of global routing had passed
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3
+set_dont_use $delay_cells
 read_constraints $::env(SDC_FILE)
 detailed_placement
 
