@@ -528,6 +528,31 @@ tracks and reach each slice's west edge through its channel, with M7 for the
 vertical runs. The first column of a row is crossed by the wires of the three
 far slices.
 
+Outlines as built
+~~~~~~~~~~~~~~~~~
+
+The floorplan scripts derive both outlines from the synthesized netlists. The
+figures below are those of the frozen RTL, and the limits can take them as
+fixed outlines. Both levels keep a core margin of 1.08 um on every side.
+
+.. list-table:: Outlines of the frozen RTL
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - ``bin_slice`` die
+     - 85.212 x 135.000
+   * - ``bin_writer`` die
+     - 427.194 x 316.440
+   * - slice origins, x (columns 0 to 3)
+     - 33.102, 130.302, 227.502, 324.702
+   * - slice origins, y (south and north row)
+     - 17.280, 164.160
+   * - channel west of each slice of columns 1 to 3
+     - 11.988
+   * - channel between the rows
+     - 11.880
+
 .. list-table:: Wires crossing the first column of a row
    :header-rows: 1
 
