@@ -24,7 +24,12 @@ global_route -start_incremental
 
 # the wires over the slices take no new buffers, so a repeater whose wire
 # misses the slew limit drives it with the strongest buffer instead
+# The limit is taken 40 ps lower here: repeaters that passed narrowly missed
+# once the hold buffers ahead of them slowed their inputs (346 and 325 ps
+# against 320).
+set_max_transition 280 [current_design]
 with_output_to_variable findings {report_check_types -max_slew -violators}
+set_max_transition 320 [current_design]
 set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set upsized 0
 foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $findings] {
@@ -44,15 +49,18 @@ foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]
 }
 puts "eco: $upsized repeaters upsized"
 unset_case_analysis [get_ports {scan_en test_mode clk_test}]
-repair_design -slew_margin 5
 
 # hold on the extracted wires, with scan_en free so that the shift paths
 # count too; the routed tree moved a few ends of the reset and drain links
 # under 0 at SS, which the estimates of global routing had passed
+# Slew is repaired after hold, since hold buffers on the long drain links
+# left up to 62 pins over the slew limit, and with a wide margin, since
+# the repair's own buffers are sized on estimated wires.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3
 set_dont_use $delay_cells
+repair_design -slew_margin 20
 read_constraints $::env(SDC_FILE)
 detailed_placement
 
@@ -95,3 +103,9 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
 report_stage_timing 5_3_eco
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.electrical.txt
 report_stage_design 5_3_eco
+set channel [open $reports/5_3_eco.electrical.txt]
+set electrical [read $channel]
+close $channel
+if {[string match *VIOLATED* $electrical]} {
+    error "eco: slew or capacitance misses remain (see $reports/5_3_eco.electrical.txt)"
+}
