@@ -85,3 +85,61 @@ rows of the first two channels (``bin_writer_drop_VSS.png``).
 Not judged in these runs: drc, lvs, levels and the function and logic
 groups, and skew across the hierarchy measured flat (about 99 ps at SS from
 the slices' views, against 100 ps).
+
+Second pass, frozen RTL
+-----------------------
+
+The reset synchronizers' test bypass is now built from kept kit cells, which
+changed the top's netlist and so the whole layout (``make top-final``, 8
+threads, about 8 minutes). Two flow changes followed from flat timing.
+
+Flat timing read 105.7 ps of skew across the hierarchy at SS on the first
+layout of this pass. The tree stage had delayed the two slices of a column
+with one buffer at the south slice's pin, and its wire over the row channel
+made the north row about 60 ps later at the tree and 25 to 47 ps later when
+routed. Each slice now gets its own delay buffer beside its pin, and the tap
+balance takes the later slice of each column. At the tree stage the eight
+pins then lie within 9.5 ps (355.2 to 364.7 ps).
+
+The same layout missed hold at SS by 2.3 ps on two ends (the core reset
+into the control registers) once extracted, which global routing's
+estimates had passed. The routed ECO stage now also repairs hold on the
+extracted wires, with ``scan_en`` free so that shift paths count (23 ends,
+368 delay cells). Sign-off's electrical check then found 62 pins over the
+slew limit behind those delay cells on the long drain links, so slew is now
+repaired after hold with a 20 ps margin (55 buffers), and every link
+repeater whose wire reads over 280 ps gets the strongest buffer (114). The
+stage stops if a slew or capacitance miss remains. 585 cells changed, and
+detailed routing of their nets ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - after the clock tree
+     - +18.3 ps
+     - +30.9 ps
+     - +252 ps
+     - +12.1 ps
+   * - after global route and its repair
+     - -12.4 ps
+     - +9.9 ps
+     - +185 ps
+     - -6.8 ps
+   * - after routing and the ECO round, extracted
+     - +41.4 ps
+     - +17.8 ps
+     - +225 ps
+     - +9.0 ps
+
+Global routing left 1,544 overflows, again in the strip south of the row
+channel, and detailed routing cleared them. The routed top has 164,112
+instances (19,679 logic cells besides fill, taps and the slices). The own
+layout check (``make top-layout-check``) passes: SLVT 2.9% of the top's
+cells, 9.6% of the core outside the slices in cells, 280 pins on the west
+edge and 350 AXI4 pins on the north edge west of 118.3 um, signals on M2 to
+M7 only.
