@@ -49,7 +49,14 @@ Clocks and resets
 Each reset pin is synchronized by two flip-flops of its own clock, so a
 reset takes effect two clock edges after the pin falls and ends two edges
 after it rises. A reset pulse must last at least four cycles of its clock.
-All registers reset synchronously.
+All registers reset synchronously. With a word offered from the release on,
+``prim_ready`` is first high at the 41st rising edge of ``clk_core`` after
+``rst_core_n`` rises.
+
+While ``test_mode`` is 1 and ``scan_en`` is 0 (capture), the block runs on
+``clk_core`` and ``clk_ctl`` as in functional operation, and each reset acts
+straight from its pin, without the synchronizer. ``clk_test`` clocks both
+domains only while ``scan_en`` is 1.
 
 Primitive stream
 ----------------

@@ -66,6 +66,7 @@ module bin_writer_tb;
   // bin-state initialization keeps the core quiet for 32 cycles after the reset ends.
   localparam int CORE_QUIET_FROM = 5;
   localparam int CORE_QUIET_AFTER = 33;
+  localparam int READY_AFTER_RESET = 41;
   localparam int CTL_QUIET_FROM = 10;
 
   logic         clk_core;
@@ -224,6 +225,7 @@ module bin_writer_tb;
   // resets as the pins show them
   int           core_low_cycles;
   int           core_high_cycles;
+  int           ready_after_reset;
   int           ctl_low_cycles;
   int           ctl_high_cycles;
 
@@ -290,6 +292,7 @@ module bin_writer_tb;
     cycle = 0;
     core_low_cycles = 0;
     core_high_cycles = 0;
+    ready_after_reset = -1;
     ctl_low_cycles = 0;
     ctl_high_cycles = 0;
     forever begin
@@ -298,9 +301,11 @@ module bin_writer_tb;
       if (rst_core_n) begin
         core_high_cycles++;
         core_low_cycles = 0;
+        if (prim_ready === 1'b1 && ready_after_reset < 0) ready_after_reset = core_high_cycles;
       end else begin
         core_low_cycles++;
         core_high_cycles = 0;
+        ready_after_reset = -1;
       end
       if (rst_ctl_n) begin
         ctl_high_cycles++;
@@ -849,6 +854,10 @@ module bin_writer_tb;
       ctl_read(STATUS, value);
       served = cycle;
       if (served - released < 32) fail($sformatf("control read served %0d cycles after the core reset", served - released));
+      if (ready_after_reset != READY_AFTER_RESET) begin
+        fail($sformatf("prim_ready rose at clock edge %0d after the core reset pin, expected %0d", ready_after_reset,
+                       READY_AFTER_RESET));
+      end
       if (value[CORE_READY] !== 1'b1 || value[FLUSH_DONE] !== 1'b0 || value[AXI_ERROR] !== 1'b0) begin
         fail($sformatf("STATUS %h after the core reset", value));
       end
@@ -883,6 +892,35 @@ module bin_writer_tb;
     // the next frame takes the reset values
     open_frame(3);
     close_frame(3);
+
+    // a frame in test mode without shift: functional clocks, resets straight from the pins
+    prim_hold = 1;
+    rst_core_n = 0;
+    rst_ctl_n = 0;
+    cycles(8);
+    test_mode = 1;
+    cycles(8);
+    drop_words();
+    flush_pending = 0;
+    no_frame_open = 1;
+    early_accept_cycle = -1;
+    rst_core_n = 1;
+    rst_ctl_n = 1;
+    programmed_lo = 0;
+    programmed_hi = 0;
+    programmed_chunks = 16384;
+    ctl_write(IRQ_ENABLE, IRQ_FLUSH);
+    prim_hold = 0;
+    open_frame(3);
+    close_frame(3);
+    rst_core_n = 0;
+    rst_ctl_n = 0;
+    cycles(8);
+    test_mode = 0;
+    cycles(8);
+    rst_core_n = 1;
+    rst_ctl_n = 1;
+    cycles(READY_AFTER_RESET + 8);
   endtask
 
   task automatic test_bist();
