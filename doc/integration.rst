@@ -252,10 +252,9 @@ real macros of the same size and pins before tape-out.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout and
-writes them under ``build/handoff/bin_writer/`` and
-``build/handoff/bin_slice/``. The slice has every view below. The top has its
-GDS, netlist and SDC; its abstract, timing views and SPEF are not made yet.
+``make handoff`` (also plain ``make``) builds the views of both levels from a
+clean checkout and writes them under ``build/handoff/bin_writer/`` and
+``build/handoff/bin_slice/``. Both levels have every view below.
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +267,17 @@ GDS, netlist and SDC; its abstract, timing views and SPEF are not made yet.
      - The abstract with pins and obstructions. The slice's abstract leaves
        the kept M6 bands open for the top's wires.
    * - Liberty
-     - Timing views at the slow and fast corners, one file a corner.
+     - Timing views at SS, TT and FF, one file a corner, each written in a
+       session of its own and without port drivers.
    * - netlist
      - The final Verilog netlist with scan, clock gates and macros.
    * - SPEF
-     - Parasitics of the final layout at the maximum and minimum RC corners.
+     - Parasitics of the final layout, from the kit's one set of extraction
+       rules, which serves every corner.
    * - SDC
-     - Constraints for each mode (``func``, ``shift``, ``capture``).
+     - Constraints for each mode (``func``, ``shift``, ``capture``) with the
+       files that they source. They read the port budgets from the sign-off
+       command's helper, ``/opt/signoff/sdc.tcl``.
 
 The grid's strap and via plan, the drop maps, and the timing and IR summaries
 of the sign-off run are kept in the project's run records.
