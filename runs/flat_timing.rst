@@ -5,9 +5,11 @@ Flat timing across the hierarchy
 in place of their views, from the netlists and parasitics that sign-off
 extracted (``build/signoff/*/layout/final.v`` and ``parasitics/CORNER.spef``),
 in every mode at SS and FF. Skew is the spread of the rising clock arrivals at
-all registers, over the whole hierarchy and inside each slice. The run below
-read the extraction of the slice's passing sign-off run and of the top's
-sign-off run of the same layout; it took 2 minutes 21 seconds.
+all registers, over the whole hierarchy and inside each slice. The figures
+below come from ``make checks`` after the passing sign-off runs of both
+levels (``bin_slice_signoff.rst``, ``bin_writer_signoff.rst``); the flat
+timing part takes about 2.5 minutes. Scan shift, four-state reset and memory
+BIST passed in the same call on the routed netlists.
 
 .. list-table::
    :header-rows: 1

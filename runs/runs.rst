@@ -80,3 +80,39 @@ named in the last column give the paths, causes and fixes.
      - 0
      - 427.2 x 316.4 um die
      - ``bin_writer_layout.rst``
+   * - second pass, frozen RTL
+     - slice
+     - GDS, whole sign-off: PASS
+     - +39.5 / 0
+     - +10.6
+     - 0
+     - 0
+     - 11,504 die, 4,575 cells
+     - ``bin_slice_signoff.rst``
+   * - first layout of the frozen RTL
+     - top
+     - GDS; flat timing
+     - +17.2 / 0 (flow); flat skew 105.7 ps
+     - +6.9 (flow)
+     - cleared by detailed route
+     - 0
+     - 427.2 x 316.4 um die
+     - ``bin_writer_layout.rst``
+   * - per-slice clock balance, routed hold and slew ECO
+     - top
+     - GDS, whole sign-off: PASS
+     - +42.3 / 0
+     - +9.1
+     - 1,544 (cleared by detailed route)
+     - 0
+     - 427.2 x 316.4 um die
+     - ``bin_writer_layout.rst``, ``bin_writer_signoff.rst``
+   * - flat timing of both routed levels
+     - both
+     - all modes, SS and FF
+     - +44.2 / 0; skew 75.2 ps
+     - +1.5
+     -
+     -
+     -
+     - ``flat_timing.rst``

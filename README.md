@@ -12,8 +12,15 @@ slices `bin_slice` and 64 two-port register-file macros.
 
 ![slice layout](runs/bin_slice_layout.png)
 
-The routed slice (84.8 by 134.5 um): logic in the west band and between the
-macro columns, the register files in two columns facing west.
+The routed slice (85.2 by 135.0 um): logic in the west band and between the
+macro columns, the register files in two columns facing west. The routed
+top is pictured in `doc/bin_writer.png`.
+
+## RTL freeze
+
+The RTL is frozen at commit 0209f8f. Files under `rtl/` change after it only
+for a cause that a report, a review or a failing test gives, and the commit
+names that cause.
 
 ## Targets and results
 
@@ -24,43 +31,54 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 1.176 ns at SS, 5% derates | met: setup +39.5 ps, hold +10.6 ps, all modes, SS and FF | slice sign-off, `runs/bin_slice_signoff.rst` |
-| Clock, top | 1.176 ns / 2.352 ns | routed: setup +75.8 ps SS, hold +9.2 ps FF (flow); sign-off slack passes, slices by their views | top layout, `runs/bin_writer_layout.rst` |
-| Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench, sign-off of the sources |
-| Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench, sign-off of the sources |
-| Skew in a slice | 80 ps | 36.7 ps (sign-off), 42.7 ps SS (flow) | slice sign-off, `scripts/check_layout.py` |
-| Skew across the hierarchy | 100 ps | about 99 ps SS from the slices' views; 126.9 ps flat on the earlier clock-tree top: open | `scripts/flat_timing.tcl` |
-| SLVT share | 32% of cells | 2.1% (slice) | `scripts/check_layout.py` |
-| Slice outline | 1.6:1, long side vertical, 52% start | 82.7 x 132.3 um core, 1.601:1, 51.8% start, 55.9% final | `make slice-check`, slice sign-off |
-| Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, 704 of 2,101 M6 tracks kept (33.5%) | `scripts/check_layout.py` |
-| IR drop, slice | 0.6% at the virus power | 0.393% (3.0 mV), estimate | slice sign-off |
-| IR drop, top | 1.8% | 0.72% (5.6 mV) at 180 mW, estimate | top ir, `runs/bin_writer_layout.rst` |
-| Cells | about 25,000 a slice, 13,000 top | 21,195 slice, 11,949 top (synthesis) | `runs/depth.rst`, slice sign-off |
-| Power, slice virus window | | 21.9 mW at FF, estimate | slice sign-off |
+| Clock, top | 1.176 ns / 2.352 ns | met: setup +42.3 ps, hold +9.1 ps, all modes, SS and FF; slices by their views | top sign-off, `runs/bin_writer_signoff.rst` |
+| Clock, flat across the hierarchy | 1.176 ns | met: setup +44.2 ps SS, hold +1.5 ps FF, all modes | `make check-flat-timing`, `runs/flat_timing.rst` |
+| Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench in both sign-off runs |
+| Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench in both sign-off runs |
+| Skew in a slice | 80 ps | 36.7 ps (sign-off); 42.7 ps SS, 25.9 ps FF (flow) | slice sign-off, `make slice-layout-check` |
+| Skew across the hierarchy | 100 ps | 75.2 ps SS, 63.9 ps FF (78.4 ps in shift at SS); 40.2 ps inside a slice | `make check-flat-timing`, `runs/flat_timing.rst` |
+| SLVT share | 32% of cells | 2.1% (slice), 2.9% (top's own cells) | `make slice-layout-check`, `make top-layout-check` |
+| Slice outline | 1.6:1, long side vertical, 52% start | 83.052 x 132.840 um core, 1.600:1, 55.9% final | slice sign-off, `doc/plan.rst` |
+| Die | about 420 x 305 um | 427.194 x 316.440 um, slices in 11.99 um channels | top sign-off, `doc/plan.rst` |
+| Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the 22 kept bands | `make slice-layout-check` |
+| Top layers | signals to M7, M8 and M9 power only | M2 to M7 | `make top-layout-check` |
+| IR drop, slice | 0.6% at the virus power | 0.393% (3.03 mV), estimate | slice sign-off |
+| IR drop, top | 1.8% | 0.723% (5.57 mV) at 180.5 mW, bumps at 50 um, estimate | top sign-off |
+| Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.5 mW, estimate | sign-off runs |
+| Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.4% | sign-off runs |
+| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 27 of 30, 90% control | sign-off runs |
+| Scan | 34 chains, shift through each | 34 chains pass on the routed netlists (4 x 1,820/1,821 flops a slice, 2 x 2,958 top) | `make check-scan` |
+| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), RTL and routed netlists | `make check-reset` |
+| Memory BIST on netlists | clean pass, injected stuck bits found | pass on both routed netlists | `make check-bist` |
+| Cells | about 25,000 a slice, 13,000 top | 21,195 slice (26,331 placed), 12,039 top (19,679 placed) | sign-off runs |
+
+The own checks were each run once on a deliberately faulty input and failed
+there (`runs/own_checks.rst`).
 
 ## Status
 
-Both levels are routed to GDS. The design is not signed off, and
-`signoff/pending` lists what is open.
+Both levels are routed to GDS from the frozen RTL and signed off: the
+slice's whole sign-off run says SIGNOFF PASS (27 checks), and so does the
+top's (29 checks), which counts the slice's run. The own checks pass on the
+routed netlists, flat timing across the hierarchy included. Both levels were
+rebuilt from an empty build folder in this form, and a second clean
+checkout built the same DEF and netlists byte for byte. `make signoff` has
+not yet been run as one command from a clean checkout.
 
-- Slice: the whole sign-off of the routed layout passed every check but
-  gate-level simulation, whose failing run is mended in the macro models
-  and not yet judged again (`runs/bin_slice_signoff.rst`). Mutants, run
-  again after a new check, catch 26 of 30.
-- Top: a whole sign-off of the routed layout passed slack, electrical,
-  clocks, sdc, constrained, exceptions, routing, lvs, grid, placement,
-  macros, power, ir, bench, coverage, equiv and rtl. It failed crossings
-  (the raw core reset reaches clock-gate enables through the synchronizer's
-  merged bypass), gate-level simulation (a slice assertion is live before
-  reset from a random start) and structure (a stale allowance, since
-  removed and passed in a run of its own). Its mutants passed; its drc had
-  not ended when this was written.
-- Flat timing across the hierarchy was run only on the top before routing
-  (126.9 ps of skew against 100).
+Open, as `signoff/pending` lists:
+
 - The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
   rotating pattern falls to 902 and 960 at depths 4 and 8.
 - The locked limits give 50,000 planned cells for the slice and 26,000 for
   the top, twice the requirements' estimates of 25,000 and 13,000. They are
   copied unchanged, and the figure is open with the limits' owner.
+
+Known weaknesses: power, IR drop and macro timing rest on the kit's
+typical-only register-file views; DRC ran on a sample of windows (36 of 126
+in the slice, 276 of 1,376 at the top); the slice's equivalence proof lets
+the reference's unknown values take any value; flat hold is +1.5 ps at FF;
+mutant survivors are argued invisible at the ports from the RTL, not
+proved.
 
 ## Layout of the repository
 
@@ -88,7 +106,16 @@ placement with its equivalence proof and floorplan check, and the early
 constraint checks of both levels, and ends with a count of passed and failed
 steps.
 
-Other targets: `make slice-final` and `make slice-views` (slice GDS, DEF,
-LEF and Liberty), `make slice-signoff`, `make top-place`, `make top-clock`,
-`make checks` (scan shift, four-state reset, BIST on netlists, flat timing).
-build/ holds every generated file.
+`make` builds both levels from the RTL to GDS and collects the hand-off
+views of each (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
+`build/handoff`. `make signoff` runs the sign-off command on the slice and
+then on the top, one whole run at a time, and then the own checks on the
+routed netlists (`make checks`: scan shift, four-state reset, memory BIST,
+flat timing). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
+`slice-layout-check`, `top-synth` to `top-final`, `top-abstract`,
+`top-layout-check`. build/ holds every generated file, and a stage runs again
+only when the content of its inputs changes.
+
+The SDC files source the sign-off command's helper (`/opt/signoff/sdc.tcl`)
+for the port budgets, so that command must be installed where the
+constraints are read.
