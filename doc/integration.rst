@@ -276,8 +276,8 @@ clean checkout and writes them under ``build/handoff/bin_writer/`` and
        rules, which serves every corner.
    * - SDC
      - Constraints for each mode (``func``, ``shift``, ``capture``) with the
-       files that they source. They read the port budgets from the sign-off
-       command's helper, ``/opt/signoff/sdc.tcl``.
+       files that they source. They read the port budgets through the sign-off
+       command's SDC procedures, ``/opt/signoff/sdc.tcl``.
 
 The grid's strap and via plan, the drop maps, and the timing and IR summaries
 of the sign-off run are kept in the project's run records.

@@ -116,6 +116,6 @@ flat timing). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
 `top-layout-check`. build/ holds every generated file, and a stage runs again
 only when the content of its inputs changes.
 
-The SDC files source the sign-off command's helper (`/opt/signoff/sdc.tcl`)
+The SDC files source the sign-off command's SDC procedures (`/opt/signoff/sdc.tcl`)
 for the port budgets, so that command must be installed where the
 constraints are read.
