@@ -60,10 +60,10 @@ there (`runs/own_checks.rst`).
 Both levels are routed to GDS from the frozen RTL and signed off: the
 slice's whole sign-off run says SIGNOFF PASS (27 checks), and so does the
 top's (29 checks), which counts the slice's run. The own checks pass on the
-routed netlists, flat timing across the hierarchy included. Both levels were
-rebuilt from an empty build folder in this form, and a second clean
-checkout built the same DEF and netlists byte for byte. `make signoff` has
-not yet been run as one command from a clean checkout.
+routed netlists, flat timing across the hierarchy included. In a second
+clean checkout, `make handoff` built the same DEF and netlists of both levels
+byte for byte, and `make signoff` then passed there too: SIGNOFF PASS for
+the slice and the top, and every own check.
 
 Open, as `signoff/pending` lists:
 
