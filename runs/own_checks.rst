@@ -88,6 +88,13 @@ with code 1 (make with code 2), and every good run with code 0.
      - ``FAIL stuck0: fail bits 00, expected 02``
      - memory test PASS for both levels, fail bits as expected in all
        three runs
+   * - ``flow/bin_writer/bump_sources.tcl`` with ``check`` (``make top-bumps-check``)
+     - The first VDD source of ``signoff/bin_writer.toml`` moved from x
+       18.365 to 18.366 um.
+     - ``the bump sources differ from the grid stage's
+       build/bin_writer/2_floorplan.bumps.toml; run make top-bumps``, make
+       exit 2
+     - ``bump sources equal those of build/bin_writer/2_floorplan.bumps.toml``
    * - ``scripts/flat_timing.tcl``
      - Copy of the top's routed netlist with the clock pin of ``u_slice3``
        moved ahead of the trunk root, func mode at SS.

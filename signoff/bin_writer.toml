@@ -68,6 +68,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 workload = "test=workload"
 from_ns = "top_window_from_ns"
 to_ns = "top_window_to_ns"
+# generated: the bump sources below are written by the floorplan stage's grid
+# (flow/bin_writer/grid.tcl, build/bin_writer/2_floorplan.bumps.toml) and
+# copied here by make top-bumps; make top-signoff stops where they differ
 sources.VDD = [["M9", 18.365, 8.220], ["M9", 12.115, 8.220], ["M9", 5.865, 8.220], ["M9", 18.365, 108.220], ["M9", 12.115, 108.220], ["M9", 5.865, 108.220], ["M9", 18.365, 208.220], ["M9", 12.115, 208.220], ["M9", 5.865, 208.220], ["M9", 18.365, 308.220], ["M9", 12.115, 308.220], ["M9", 5.865, 308.220], ["M9", 68.365, 58.220], ["M9", 62.115, 58.220], ["M9", 55.865, 58.220], ["M9", 68.365, 158.220], ["M9", 62.115, 158.220], ["M9", 55.865, 158.220], ["M9", 68.365, 258.220], ["M9", 62.115, 258.220], ["M9", 55.865, 258.220], ["M9", 118.365, 8.220], ["M9", 112.115, 8.220], ["M9", 105.865, 8.220], ["M9", 118.365, 108.220], ["M9", 112.115, 108.220], ["M9", 105.865, 108.220], ["M9", 118.365, 208.220], ["M9", 112.115, 208.220], ["M9", 105.865, 208.220], ["M9", 118.365, 308.220], ["M9", 112.115, 308.220], ["M9", 105.865, 308.220], ["M9", 168.365, 58.220], ["M9", 162.115, 58.220], ["M9", 155.865, 58.220], ["M9", 168.365, 158.220], ["M9", 162.115, 158.220], ["M9", 155.865, 158.220], ["M9", 168.365, 258.220], ["M9", 162.115, 258.220], ["M9", 155.865, 258.220], ["M9", 218.365, 8.220], ["M9", 212.115, 8.220], ["M9", 205.865, 8.220], ["M9", 218.365, 108.220], ["M9", 212.115, 108.220], ["M9", 205.865, 108.220], ["M9", 218.365, 208.220], ["M9", 212.115, 208.220], ["M9", 205.865, 208.220], ["M9", 218.365, 308.220], ["M9", 212.115, 308.220], ["M9", 205.865, 308.220], ["M9", 268.365, 58.220], ["M9", 262.115, 58.220], ["M9", 255.865, 58.220], ["M9", 268.365, 158.220], ["M9", 262.115, 158.220], ["M9", 255.865, 158.220], ["M9", 268.365, 258.220], ["M9", 262.115, 258.220], ["M9", 255.865, 258.220], ["M9", 318.365, 8.220], ["M9", 312.115, 8.220], ["M9", 305.865, 8.220], ["M9", 318.365, 108.220], ["M9", 312.115, 108.220], ["M9", 305.865, 108.220], ["M9", 318.365, 208.220], ["M9", 312.115, 208.220], ["M9", 305.865, 208.220], ["M9", 318.365, 308.220], ["M9", 312.115, 308.220], ["M9", 305.865, 308.220], ["M9", 368.365, 58.220], ["M9", 362.115, 58.220], ["M9", 355.865, 58.220], ["M9", 368.365, 158.220], ["M9", 362.115, 158.220], ["M9", 355.865, 158.220], ["M9", 368.365, 258.220], ["M9", 362.115, 258.220], ["M9", 355.865, 258.220], ["M9", 418.365, 8.220], ["M9", 412.115, 8.220], ["M9", 405.865, 8.220], ["M9", 418.365, 108.220], ["M9", 412.115, 108.220], ["M9", 405.865, 108.220], ["M9", 418.365, 208.220], ["M9", 412.115, 208.220], ["M9", 405.865, 208.220], ["M9", 418.365, 308.220], ["M9", 412.115, 308.220], ["M9", 405.865, 308.220]]
 sources.VSS = [["M9", 21.490, 58.220], ["M9", 15.240, 58.220], ["M9", 8.990, 58.220], ["M9", 21.490, 158.220], ["M9", 15.240, 158.220], ["M9", 8.990, 158.220], ["M9", 21.490, 258.220], ["M9", 15.240, 258.220], ["M9", 8.990, 258.220], ["M9", 71.490, 8.220], ["M9", 65.240, 8.220], ["M9", 58.990, 8.220], ["M9", 71.490, 108.220], ["M9", 65.240, 108.220], ["M9", 58.990, 108.220], ["M9", 71.490, 208.220], ["M9", 65.240, 208.220], ["M9", 58.990, 208.220], ["M9", 71.490, 308.220], ["M9", 65.240, 308.220], ["M9", 58.990, 308.220], ["M9", 121.490, 58.220], ["M9", 115.240, 58.220], ["M9", 108.990, 58.220], ["M9", 121.490, 158.220], ["M9", 115.240, 158.220], ["M9", 108.990, 158.220], ["M9", 121.490, 258.220], ["M9", 115.240, 258.220], ["M9", 108.990, 258.220], ["M9", 171.490, 8.220], ["M9", 165.240, 8.220], ["M9", 158.990, 8.220], ["M9", 171.490, 108.220], ["M9", 165.240, 108.220], ["M9", 158.990, 108.220], ["M9", 171.490, 208.220], ["M9", 165.240, 208.220], ["M9", 158.990, 208.220], ["M9", 171.490, 308.220], ["M9", 165.240, 308.220], ["M9", 158.990, 308.220], ["M9", 221.490, 58.220], ["M9", 215.240, 58.220], ["M9", 208.990, 58.220], ["M9", 221.490, 158.220], ["M9", 215.240, 158.220], ["M9", 208.990, 158.220], ["M9", 221.490, 258.220], ["M9", 215.240, 258.220], ["M9", 208.990, 258.220], ["M9", 271.490, 8.220], ["M9", 265.240, 8.220], ["M9", 258.990, 8.220], ["M9", 271.490, 108.220], ["M9", 265.240, 108.220], ["M9", 258.990, 108.220], ["M9", 271.490, 208.220], ["M9", 265.240, 208.220], ["M9", 258.990, 208.220], ["M9", 271.490, 308.220], ["M9", 265.240, 308.220], ["M9", 258.990, 308.220], ["M9", 321.490, 58.220], ["M9", 315.240, 58.220], ["M9", 308.990, 58.220], ["M9", 321.490, 158.220], ["M9", 315.240, 158.220], ["M9", 308.990, 158.220], ["M9", 321.490, 258.220], ["M9", 315.240, 258.220], ["M9", 308.990, 258.220], ["M9", 371.490, 8.220], ["M9", 365.240, 8.220], ["M9", 358.990, 8.220], ["M9", 371.490, 108.220], ["M9", 365.240, 108.220], ["M9", 358.990, 108.220], ["M9", 371.490, 208.220], ["M9", 365.240, 208.220], ["M9", 358.990, 208.220], ["M9", 371.490, 308.220], ["M9", 365.240, 308.220], ["M9", 358.990, 308.220], ["M9", 421.490, 58.220], ["M9", 415.240, 58.220], ["M9", 408.990, 58.220], ["M9", 421.490, 158.220], ["M9", 415.240, 158.220], ["M9", 408.990, 158.220], ["M9", 421.490, 258.220], ["M9", 415.240, 258.220], ["M9", 408.990, 258.220]]
 

@@ -113,6 +113,12 @@ doc/bin_writer.png: $(TOP)/6_final.def flow/bin_writer/picture.tcl
 top-bumps: $(TOP)/2_floorplan.bumps.toml
 	tclsh flow/bin_writer/bump_sources.tcl $(TOP)/2_floorplan.bumps.toml signoff/bin_writer.toml
 
+# sign-off reads the sources from its configuration, so the top's sign-off
+# stops where they differ from the grid that was built
+.PHONY: top-bumps-check
+top-bumps-check: $(TOP)/2_floorplan.bumps.toml
+	tclsh flow/bin_writer/bump_sources.tcl $(TOP)/2_floorplan.bumps.toml signoff/bin_writer.toml check
+
 # the top's constraints on its netlist, or on its placed layout with
 # TOP_EARLY=$(TOP)/3_place.def, with the slice's views given
 TOP_EARLY ?= $(TOP)/1_synth.v
@@ -144,7 +150,7 @@ $(TOP_ABSTRACT)/bin_writer.lef $(TOP_ABSTRACT)/bin_writer_SS.lib $(TOP_ABSTRACT)
 
 # sign-off of the top, after the slice's own, which it counts (check levels)
 $(TOP)/reports/signoff.txt: $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/reports/layout_check.txt \
-	    $(SLICE)/reports/signoff.txt FORCE
+	    $(SLICE)/reports/signoff.txt top-bumps-check FORCE
 	signoff run signoff/bin_writer.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $@.new
 	mv $@.new $@
 top-signoff: $(TOP)/reports/signoff.txt

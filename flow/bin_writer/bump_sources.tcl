@@ -1,6 +1,7 @@
-# tclsh bump_sources.tcl FRAGMENT CONFIGURATION
-# puts the grid's bump sources into the [power] table of the sign-off configuration
-lassign $argv fragment configuration
+# tclsh bump_sources.tcl FRAGMENT CONFIGURATION ?check?
+# puts the grid's bump sources into the [power] table of the sign-off
+# configuration, or with check only fails where the two differ
+lassign $argv fragment configuration mode
 
 set channel [open $fragment]
 set sources [split [string trim [read $channel]] \n]
@@ -34,7 +35,19 @@ if {$power_end < 0} {
     error "$configuration: no \[power\] table"
 }
 set kept [linsert $kept [expr {$power_end + 1}] {*}$sources]
+set text [join $kept \n]
 
+if {$mode eq "check"} {
+    if {$text ne [join $lines \n]} {
+        puts stderr "$configuration: the bump sources differ from the grid stage's $fragment; run make top-bumps"
+        exit 1
+    }
+    puts "$configuration: bump sources equal those of $fragment"
+    exit 0
+}
+if {$mode ne ""} {
+    error "unknown mode $mode"
+}
 set channel [open $configuration w]
-puts -nonewline $channel [join $kept \n]
+puts -nonewline $channel $text
 close $channel
