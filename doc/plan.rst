@@ -478,7 +478,11 @@ With the cell area of the original plan alone (3,500 um2) the same steps give
 about 78 by 124 um. Each staging slot added to every lane costs about 420 um2
 of cells and about 3 um of slice width.
 
-Figure: see runs/ (synthesized cell count and area, outline chosen).
+The frozen RTL synthesizes to 21,195 cells. The outline derived from it is
+85.212 by 135.000 um (11,504 um2), a little smaller than the estimate. After
+layout the slice holds 26,331 placed cells with 4,575 um2 of cell area beside
+1,532 um2 of register files, and its utilization is 55.9%
+(*Slice sign-off of the routed layout*).
 
 The ports and the queue, walker, free list and drain link sit in a band along
 the west edge. The eight macros stand in two columns, each with two lanes (two
@@ -747,6 +751,16 @@ bumps, 24 of them VDD, and each VDD bump feeds about 11 mA. A slice draws about
 22 mW, about 28 mA, through its M6 pins.
 
 Figure: see runs/ (measured power of each level, drop of each level).
+
+Cell counts
+~~~~~~~~~~~
+
+The estimates are about 25,000 cells a slice and 13,000 at the top, about
+213,000 placed cells for the whole block. The limits' ``cells`` value is the
+planned count, which the size check allows up to 1.5 times. It is set at
+twice each level's estimate (50,000 and 26,000) as a ceiling on synthesis, not
+as a new estimate, and nothing in the design comes near it. The measured
+counts stand beside the estimates in the measured results below.
 
 Other targets
 ~~~~~~~~~~~~~
