@@ -147,9 +147,11 @@ $(SLICE)/reports/layout_check.txt: $(SLICE)/6_final.def $(SLICE)/reports/6_final
 # sign-off of the slice; it needs about 20 GB and runs with fewer cores than
 # the flow
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 $(SLICE)/reports/signoff.txt: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE)/views/bin_slice.lef \
 	    $(SLICE)/reports/layout_check.txt FORCE
-	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $@.new
+	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $@.new
 	mv $@.new $@
 
 # pictures of the slice and of its drop at the virus load, from the last

@@ -151,7 +151,7 @@ $(TOP_ABSTRACT)/bin_writer.lef $(TOP_ABSTRACT)/bin_writer_SS.lib $(TOP_ABSTRACT)
 # sign-off of the top, after the slice's own, which it counts (check levels)
 $(TOP)/reports/signoff.txt: $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/reports/layout_check.txt \
 	    $(SLICE)/reports/signoff.txt top-bumps-check FORCE
-	signoff run signoff/bin_writer.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $@.new
+	signoff run signoff/bin_writer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $@.new
 	mv $@.new $@
 top-signoff: $(TOP)/reports/signoff.txt
 
