@@ -22,5 +22,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 report_stage_timing 6_final
+
+# the one-cycle bin state loop, from the registered state back to itself
+set loop_registers [get_cells {u_lane*.write_state*}]
+report_checks -path_delay max -from $loop_registers -to $loop_registers -format full_clock_expanded \
+    > $reports/6_final.loop.txt
 report_clock_spread core_clk $reports/6_final.clock.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.txt

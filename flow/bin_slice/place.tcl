@@ -26,5 +26,10 @@ check_placement_legal $reports/3_place.placement.txt
 check_supplies VDD VSS $reports/3_place.grid
 
 report_stage_timing 3_place
+
+# the one-cycle bin state loop, from the registered state back to itself
+set loop_registers [get_cells {u_lane*.write_state*}]
+report_checks -path_delay max -from $loop_registers -to $loop_registers -format full_clock_expanded \
+    > $reports/3_place.loop.txt
 report_stage_design 3_place
 save_stage 3_place
