@@ -689,8 +689,8 @@ credit counter. A credit spent in one cycle can be spent again five cycles
 later, and one primitive a cycle needs five credits. The input register holds
 a primitive like a queue entry, and the slice grants ``PRIM_QUEUE_DEPTH + 1``
 credits, which is five at the smallest legal depth of 4. The credits above five
-(four at the default depth of 8) let the top keep sending while a slice holds
-for a few cycles. The depth is fixed from the first synthesis's cell count, and
+(eight at the shipping depth of 12) let the top keep sending while a slice
+holds for a few cycles. The depth is fixed from the first synthesis's cell count, and
 ``tests/depth_sweep.py`` checks the peak pattern at depths 4, 8 and 12, because
 the sign-off bench cannot override parameters.
 
