@@ -38,7 +38,8 @@
       "rtl/top/frame_ctrl.sv",
       "rtl/top/prim_input.sv",
       "tb/axi_memory.sv",
-      "tb/bin_writer_tb.sv"
+      "tb/bin_writer_tb.sv",
+      "tb/prim_queue_checks.sv"
     ],
     "inc": [],
     "data": [

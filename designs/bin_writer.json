@@ -55,7 +55,8 @@
     "top": "bin_writer_tb",
     "files": [
       "tb/axi_memory.sv",
-      "tb/bin_writer_tb.sv"
+      "tb/bin_writer_tb.sv",
+      "tb/prim_queue_checks.sv"
     ],
     "inc": [],
     "data": [
