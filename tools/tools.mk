@@ -22,12 +22,18 @@ tool_space := $(subst ,, )
 EQUIV_REFERENCE = gatesyn ref --top $(1) $(foreach lib,$(3),--lib $(lib)) \
 	$(foreach port,$(4),--remove-port $(port)) --findings $(5).findings -o $(5) $(2)
 
+# unknown values of the reference: strict, the netlist has to agree whatever
+# an x holds; findings, an x may take any value where the reference's findings
+# show x, undriven, full_case or parallel_case lines. The proof starts from
+# the reset, so an x that only a state unreachable from it can give (the
+# slice's read past the last queue entry) still proves under strict.
+EQUIV_X ?= strict
+
 # the job file from its template; the job runs in a real folder, with no
-# link on the way and its inputs one folder below; where the reference's
-# findings show unknown values, these may take any value in the proof
-# $(call EQUIV_JOB_FILE,template,file,top,libraries,clocks,constants,hints,wall seconds,threads,findings)
+# link on the way and its inputs one folder below
+# $(call EQUIV_JOB_FILE,template,file,top,libraries,clocks,constants,hints,wall seconds,threads,findings,reset,reset cycles)
 EQUIV_JOB_FILE = golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(10); then golden_x=dont_care; fi; \
+	if [ '$(EQUIV_X)' = findings ] && grep -qE '^(x|undriven|full_case|parallel_case)\b' $(10); then golden_x=dont_care; fi; \
 	sed -e 's|@TOP@|$(3)|g' \
 	-e 's|@LIBRARIES@|$(subst $(tool_space),$(tool_comma) ,$(strip $(4)))|' \
 	-e 's|@CLOCKS@|$(subst $(tool_space),$(tool_comma) ,$(strip $(5)))|' \
@@ -35,5 +41,7 @@ EQUIV_JOB_FILE = golden_x=free; \
 	-e 's|@HINTS@|$(7)|' \
 	-e 's|@WALL@|$(8)|' \
 	-e 's|@THREADS@|$(9)|' \
+	-e 's|@RESET@|$(11)|' \
+	-e 's|@RESET_CYCLES@|$(12)|' \
 	-e "s|@GOLDEN_X@|$$golden_x|" \
 	$(1) > $(2)
