@@ -163,17 +163,19 @@ runs/bin_slice_drop_%.png: $(BUILD)/signoff/bin_slice/ir/%.voltage.csv scripts/d
 	    --title "bin_slice $* drop" --out $@
 
 # equivalence of the placed, scan-stitched netlist with the RTL; the scan
-# outputs are taken off both sides and scan_en is held low
+# outputs are taken off both sides and scan_en is held low. The proof starts
+# from rst_n held low for four cycles, the shortest reset that the interface
+# allows.
 slice_equiv = $(shell mkdir -p $(SLICE) && realpath $(SLICE))/equiv
 $(SLICE)/4_equiv.hash: $(SLICE)/3_place.v $(SLICE_RTL) $(slice_macro_libs) $(EQUIV_JOB_TEMPLATE) tools/tools.mk scripts/drop_ports.py FORCE
-	$(call inputs_hash,$(EQUIV) $(slow_libs))
+	$(call inputs_hash,$(EQUIV) $(EQUIV_X) $(slow_libs))
 
 $(SLICE)/4_equiv.proved: $(SLICE)/4_equiv.hash
 	rm -rf $(slice_equiv) && mkdir -p $(slice_equiv)/in
 	$(call EQUIV_REFERENCE,bin_slice,$(SLICE_RTL),$(slow_libs) $(slice_macro_libs),scan_out,$(slice_equiv)/in/reference.v)
 	$(PYTHON) scripts/drop_ports.py $(SLICE)/3_place.v $(slice_equiv)/in/netlist.v scan_out
 	cp -r $(SLICE)/1_synth_stages $(slice_equiv)/in/stages
-	$(call EQUIV_JOB_FILE,$(EQUIV_JOB_TEMPLATE),$(slice_equiv)/job.yaml,bin_slice,$(abspath $(slow_libs) $(slice_macro_libs)),clk,scan_en: 0,in/stages,600,$(THREADS),$(slice_equiv)/in/reference.v.findings)
+	$(call EQUIV_JOB_FILE,$(EQUIV_JOB_TEMPLATE),$(slice_equiv)/job.yaml,bin_slice,$(abspath $(slow_libs) $(slice_macro_libs)),clk,scan_en: 0,in/stages,600,$(THREADS),$(slice_equiv)/in/reference.v.findings,rst_n: 0,4)
 	cd $(slice_equiv) && $(EQUIV) job.yaml 2>&1 | tee $(slice_equiv)/run.log
 	touch $@
 
