@@ -1,5 +1,5 @@
-Queue depth from the first synthesis
-====================================
+Primitive queue depth
+=====================
 
 The slice was synthesized at the slow corner with ``PRIM_QUEUE_DEPTH`` set to
 4, 8 and 12 (``make slice-synth`` on a copy of ``bin_slice.sv`` with another
@@ -28,6 +28,182 @@ before scan insertion, taps and repair.
 
 Each queue entry costs about 40 registers, so the depth moves the slice by
 less than 2%. All three stay below the planned 25,000 cells, and depth 12
-comes nearest, so the default is 12. The peak rate does not depend on the
-depth, because the input register counts as a slot and the slice grants
-``PRIM_QUEUE_DEPTH + 1`` credits (``tests/depth_sweep.py`` checks this).
+comes nearest.
+
+Peak rate against depth
+-----------------------
+
+The peak rate does depend on the depth. The input register counts as a slot
+and the slice grants ``PRIM_QUEUE_DEPTH + 1`` credits, but that only sets
+how long a stall of the slice's walker the queue can hide. The rotating
+pattern of the ``peak`` run holds the walkers of the north slices for up to
+19 cycles, and only depth 12 covers that. ``tests/depth_sweep.py`` builds
+the bench with each depth and runs ``peak``. Its builds, and every other
+scratch file below, were kept outside the repository, written ``$WORK``.
+
+.. code-block:: sh
+
+   python3 tests/depth_sweep.py --threads 2 --build $WORK/sweep
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Repeated
+     - Alternating
+     - Rotating
+     - Run time
+   * - 4
+     - 1000
+     - 1000
+     - 902
+     - 207 s
+   * - 8
+     - 1000
+     - 1000
+     - 960
+     - 227 s
+   * - 12
+     - 1000
+     - 1000
+     - 1000
+     - 221 s
+
+The script ends with ``FAIL: depths [4, 8] below 990 primitives per 1000
+cycles``. The shipping depth of 12 meets the goal, so the default stays at
+12, and depths 4 and 8 are not usable at the peak.
+
+Where the queue fills
+~~~~~~~~~~~~~~~~~~~~~
+
+Waveforms of the ``peak`` run were dumped at depths 4 and 8 with the
+simulator, from a copy of ``bin_slice.sv`` with another default and a dump
+module of its own, both in ``$WORK`` (the bench and RTL were not changed):
+
+.. code-block:: sh
+
+   $(SIM) --top bin_writer_tb --top dump_scope --timescale 1ns/1ps $(call SIM_THREADS,2) \
+       <sources of designs/bin_writer.json with the copy> <macro and kit cell models> \
+       tb/axi_memory.sv tb/bin_writer_tb.sv tb/prim_queue_checks.sv $WORK/dump_scope.sv \
+       +test=peak +period_ns=1.176
+
+The simulator gives the same figures as the sweep (902 and 960). The
+rotating phase was measured over the same window as the bench, primitives
+1,664 to 2,383. Only the north slices (4 to 7, odd rows) ever stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Window
+     - Port refused
+     - Walker stalls, slice 4 / 5 / 6 / 7
+     - Queue full, slice 4
+   * - 4
+     - 797 cycles
+     - 78 cycles (6 x 13)
+     - 6 x 19 / 6 x 12 / 6 x 13 / 6 x 14 cycles
+     - 78 cycles
+   * - 8
+     - 749 cycles
+     - 30 cycles (6 x 5)
+     - the same
+     - 30 cycles
+
+The sequence is the same in each of the six stalls. The first stall at depth
+4 runs as follows, in cycles of the run.
+
+#. The bins of rows 1 and 3 are empty when the rotating phase starts. Each
+   lane of a north slice serves four of them, each gets one delta entry in
+   eight primitives, and so all four reach the ends of their groups
+   together, once every 128 primitives. In the south slices the bins of row
+   0 still hold the entries of the first two phases, so their group ends
+   fall apart. In cycles 1810 to 1814 every lane of slice 4 completes three
+   groups, and all twelve staging slots are taken.
+#. The walker of slice 4 holds from cycle 1811 for 19 cycles, because the
+   lanes' possible completions exceed their free slots. Slices 5 to 7 hold
+   for 12 to 14 cycles, since they have three active lanes to slice 4's four.
+#. The slots drain slowly. All eight slices ask for the AXI4 port in the
+   same cycles, the port takes one group a cycle round-robin, and so each
+   slice gets one group in eight cycles. Slice 4's drain credits come back
+   in cycles 1819, 1827 and 1835, once every eight cycles, not every five.
+#. The slice still receives every other primitive. Its queue fills in cycle
+   1818, the top's credit count for it stays at 0 from 1818 to 1831, the box
+   register waits and ``prim_ready`` is low from 1820 to 1832, 13 cycles.
+#. The walker resumes in cycle 1830, the queue pops once a cycle, and the
+   credits return two cycles later.
+
+At depth 8 the nine credits last eight cycles longer, and the port is refused
+for 5 cycles a stall. At depth 12 the thirteen credits outlast the 19-cycle
+stall.
+
+Rotation over several rows at slice level
+-----------------------------------------
+
+The specification gives 897 primitives per 1,000 cycles for five x offsets
+over three rows in a slice-level run (``doc/plan.rst``, Staging queue).
+That run is not in the repository, and its exact offsets are not given. It
+was repeated with a slice-level bench of its own in ``$WORK``, which drives
+``bin_slice`` (slice 0) like the top: box credits, chunks on demand, two
+drain credits and a drain slot taken in the cycle after the last flit.
+Boxes 13 columns wide and one row tall rotate over five x offsets and three
+rows, with IDs in steps of 1, and the rate is taken over primitives 64 to
+1,104 of 1,120. The depth was set in a copy of ``bin_slice.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x offsets
+     - Rows
+     - Drain credits
+     - Depth 4
+     - Depth 8
+     - Depth 12
+   * - 0, 4, 8, 12, 16
+     - 0, 2, 4
+     - 2
+     - 913
+     - 916
+     - 919
+   * - 0, 4, 8, 12, 16
+     - 0, 2, 4
+     - 3 or 4
+     -
+     -
+     - 925
+   * - 0, 3, 6, 9, 12
+     - 0, 2, 4
+     - 2
+     - 896
+     - 898
+     - 901
+   * - 0, 3, 6, 9, 12
+     - 0, 2, 4
+     - 3 or 4
+     -
+     -
+     - 902
+
+Offsets three columns apart give 896 to 901, around the specification's 897.
+The depth moves the slice-level figure by at most 5, because the bench
+offers a primitive in every cycle, so the queue has no idle cycles in which
+to catch up after a stall.
+
+In the run at depth 12 with offsets 0 to 16, the walker holds for 106 of
+1,137 cycles, in stalls of 1 to 9 cycles, mostly on one lane at a time. Of
+115 lane-cycles of hold, the blocked lane had all three slots taken in 18. In
+73 it had one or two taken, at least one of them still being copied from the
+group buffer (four reads on its one read port), and in 15 none. The lane
+holds because the bins that can complete among its requests in flight
+outnumber its free slots, and the rotation brings several bins of a lane to
+the ends of their groups within a few cycles of each other. The link sent
+0.23 groups a cycle on average. Three or four drain credits in place of two
+gain only 1 to 6 primitives per 1,000, so the link's credit loop, which the
+specification names as the cause, is not the main limit. The figure comes
+from the three staging slots of a lane together with the cautious hold
+rule. The holds with no slot taken were not examined further (the hold rule
+also counts the write buffer and the spare chunks).
+
+The sweep's builds, the dump module, the slice-level bench and the scripts
+that read the waveforms stayed in ``$WORK`` and are not committed. No RTL
+was changed.
