@@ -78,14 +78,9 @@ Where the queue fills
 
 Waveforms of the ``peak`` run were dumped at depths 4 and 8 with the
 simulator, from a copy of ``bin_slice.sv`` with another default and a dump
-module of its own, both in ``$WORK`` (the bench and RTL were not changed):
-
-.. code-block:: sh
-
-   $(SIM) --top bin_writer_tb --top dump_scope --timescale 1ns/1ps $(call SIM_THREADS,2) \
-       <sources of designs/bin_writer.json with the copy> <macro and kit cell models> \
-       tb/axi_memory.sv tb/bin_writer_tb.sv tb/prim_queue_checks.sv $WORK/dump_scope.sv \
-       +test=peak +period_ns=1.176
+module of its own, both in ``$WORK``, with the bench's sources, two threads
+and ``+test=peak +period_ns=1.176``. The command lines are kept in
+``tools/excerpts/depth_waveforms.txt``.
 
 The simulator gives the same figures as the sweep (902 and 960). The
 rotating phase was measured over the same window as the bench, primitives
