@@ -513,3 +513,21 @@ are ignored.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - The slice's four scan chains.
+
+Limits
+------
+
+``prim_ready`` stays high at one primitive a cycle for boxes up to 13 bins
+wide and one row tall, repeated, alternating or rotating over four rows
+(``peak`` run of the bench, 1000 primitives per 1,000 cycles). Boxes that
+rotate over several rows of one slice fall below that, because several bins
+of a lane reach the ends of their groups within a few cycles of each other.
+The lane then holds the walker while the bins that can complete outnumber
+its free staging slots (three a lane), and the slots free only as each
+group is copied from the group buffer and sent on the drain link. A
+slice-level run with five x offsets over three rows gives 896 to 925
+primitives per 1,000 cycles, depending on the offsets (``runs/depth.rst``,
+Rotation over several rows at slice level). More drain credits hardly change
+this figure. The rotating ``peak`` pattern also needs the shipping
+``PRIM_QUEUE_DEPTH`` of 12, and gives 902 at depth 4 and 960 at depth 8
+(``tests/depth_sweep.py``).
