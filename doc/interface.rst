@@ -525,8 +525,8 @@ of a lane reach the ends of their groups within a few cycles of each other.
 The lane then holds the walker while the bins that can complete outnumber
 its free staging slots (three a lane), and the slots free only as each
 group is copied from the group buffer and sent on the drain link. A
-slice-level run with five x offsets over three rows gives 896 to 925
-primitives per 1,000 cycles, depending on the offsets (``runs/depth.rst``,
+slice-level run with five x offsets over three rows gives 901 to 919
+primitives per 1,000 cycles at depth 12, depending on the offsets (``runs/depth.rst``,
 Rotation over several rows at slice level). More drain credits hardly change
 this figure. The rotating ``peak`` pattern also needs the shipping
 ``PRIM_QUEUE_DEPTH`` of 12, and gives 902 at depth 4 and 960 at depth 8
