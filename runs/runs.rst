@@ -116,3 +116,21 @@ named in the last column give the paths, causes and fixes.
      -
      -
      - ``flat_timing.rst``
+   * - equivalence from the reset, unknowns strict
+     - slice
+     - placement, equivalence (265 s, two threads)
+     -
+     -
+     -
+     -
+     -
+     - ``equivalence.rst``
+   * - peak rate against queue depth
+     - both
+     - bench ``peak`` at depths 4, 8 and 12
+     -
+     -
+     -
+     -
+     -
+     - ``depth.rst``

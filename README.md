@@ -68,15 +68,17 @@ the slice and the top, and every own check.
 Open, as `signoff/pending` lists:
 
 - The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
-  rotating pattern falls to 902 and 960 at depths 4 and 8.
+  rotating pattern falls to 902 and 960 at depths 4 and 8, because the north
+  slices' walkers hold for up to 19 cycles while their staging slots drain
+  through the shared AXI4 port (`runs/depth.rst`).
 - The locked limits give 50,000 planned cells for the slice and 26,000 for
   the top, twice the requirements' estimates of 25,000 and 13,000. They are
   copied unchanged, and the figure is open with the limits' owner.
 
 Known weaknesses: power, IR drop and macro timing rest on the kit's
 typical-only register-file views; DRC ran on a sample of windows (36 of 126
-in the slice, 276 of 1,376 at the top); the slice's equivalence proof lets
-the reference's unknown values take any value; flat hold is +1.5 ps at FF;
+in the slice, 276 of 1,376 at the top); the slice's equivalence proof starts
+from a four-cycle reset (`runs/equivalence.rst`); flat hold is +1.5 ps at FF;
 mutant survivors are argued invisible at the ports from the RTL, not
 proved.
 
