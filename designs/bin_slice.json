@@ -38,8 +38,7 @@
       "rtl/top/frame_ctrl.sv",
       "rtl/top/prim_input.sv",
       "tb/axi_memory.sv",
-      "tb/bin_writer_tb.sv",
-      "tb/prim_queue_checks.sv"
+      "tb/bin_writer_tb.sv"
     ],
     "inc": [],
     "data": [

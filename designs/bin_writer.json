@@ -55,8 +55,7 @@
     "top": "bin_writer_tb",
     "files": [
       "tb/axi_memory.sv",
-      "tb/bin_writer_tb.sv",
-      "tb/prim_queue_checks.sv"
+      "tb/bin_writer_tb.sv"
     ],
     "inc": [],
     "data": [

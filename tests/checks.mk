@@ -10,8 +10,8 @@ cell_models := $(CHECKS)/cells/asap7_cells.v
 macro_models := $(sort $(wildcard rtl/models/*.v))
 simulation = --cells $(cell_models) --models $(macro_models) --simulator "$(SIM)" --simulator-options "$(SIM_OPTIONS)"
 
-.PHONY: checks check-scan check-reset check-reset-rtl check-bist check-flat-timing check-flat-timing-estimate
-checks: check-scan check-reset check-bist check-flat-timing
+.PHONY: checks check-scan check-reset check-reset-rtl check-bist check-flat-timing check-flat-timing-estimate check-queue-index
+checks: check-scan check-reset check-bist check-flat-timing check-queue-index
 
 # the kit's RVT models under every threshold's names, without timing checks
 $(cell_models): tests/scan/cell_models.py
@@ -36,6 +36,10 @@ check-reset: check-reset-rtl
 	    --work $(CHECKS)/reset_slice $(simulation)
 	$(PYTHON) tests/xreset/xreset.py --top bin_writer --design $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) \
 	    --work $(CHECKS)/reset_top $(simulation)
+
+# every bench run with the primitive queue's index check bound in
+check-queue-index: $(cell_models)
+	$(PYTHON) tests/queue_index.py --work $(CHECKS)/queue_index $(simulation)
 
 # memory test with no fault and with one stuck bit in each of two macros
 check-bist: $(cell_models)

@@ -73,6 +73,7 @@ def main():
         steps.append(("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", jobs,
                                          only="mutants"), partial))
     steps += [
+        ("queue-index", ["make", f"THREADS={jobs}", f"CHECK_THREADS={min(jobs, 4)}", "check-queue-index"], None),
         ("slice-flow", ["make", f"THREADS={jobs}", "ci-flow"], None),
         ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", jobs,
                                 early="build/bin_slice/3_place.def"), partial),
