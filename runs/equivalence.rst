@@ -40,28 +40,36 @@ Assertion
 
 ``tb/prim_queue_checks.sv`` binds ``prim_queue_checks`` to every
 ``prim_queue`` and asserts ``read_in_range`` (``read_pointer < DEPTH``) in
-every cycle from the first reset on, outside reset. It is part of the bench
-files of both levels (``designs/bin_slice.json``, ``designs/bin_writer.json``),
-so every bench run and the queue-depth sweep carry it.
+every cycle from the first reset on, outside reset. It was first added to the
+bench files of both levels (``designs/bin_slice.json``,
+``designs/bin_writer.json``). The sign-off's bench run passed with it, but
+its design check refuses a bench that reaches inside the design
+(``bench/inside`` on the ``bind``), so the check now runs as a project check
+of its own: ``make check-queue-index`` runs every bench run of
+``designs/bin_writer.json`` in the simulator with the bound check
+(``tests/queue_index.py``). It is part of ``make checks`` and of ``make ci``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - The twelve bench runs of ``designs/bin_writer.json`` in the simulator,
-       two threads, RTL as committed
-     - all twelve BENCH PASS, no assertion failed
-   * - The same ``peak`` run with a scratch copy of ``prim_queue.sv`` whose
-       read pointer counts on past 11
-     - ``read_in_range`` failed from 123.3 ns on in ``u_slice0`` to
-       ``u_slice3``, in every cycle with the pointer past 11; BENCH FAIL
-   * - ``signoff run signoff/bin_slice.toml --only bench -j 2``,
-       out ``/var/cache/blw/eq/so_bench``
-     - bench PASS, 15 of 15 items in 118 s, peak 1000 in all three
-       patterns; SIGNOFF PARTIAL, since only the bench was run
-   * - ``tests/depth_sweep.py --threads 2``, builds of depths 8 and 12
-       (the depth 4 build was made before the check was added)
+   * - ``make check-queue-index THREADS=2 CHECK_THREADS=2``, RTL as committed
+     - 12 of 12 runs BENCH PASS, no index check failure, 94 s
+   * - ``tests/queue_index.py ... --replace rtl/slice/prim_queue.sv=$WORK/prim_queue.sv
+       --only +test=peak``, with a scratch copy whose read pointer counts on
+       past 11
+     - ``read_in_range`` failed from 122.9 ns on in ``u_slice0`` to
+       ``u_slice3``, in every cycle with the pointer past 11; BENCH FAIL, exit 1
+   * - ``signoff run signoff/bin_slice.toml --only bench -j 2``, out
+       ``/var/cache/blw/eq/so_bench``, with the check in the bench files
+     - bench PASS, 15 of 15 items in 118 s, peak 1000 in all three patterns
+   * - ``signoff run signoff/bin_slice.toml --only lock,design -j 2``, out
+       ``/var/cache/blw/eq/so_design``
+     - with the check in the bench files: design FAIL, ``bench/inside``;
+       without: PASS, 14 of 14 items
+   * - ``tests/depth_sweep.py --threads 2``, builds of depths 8 and 12 (made
+       while the check was in the bench files)
      - no assertion failed
 
 Proof
@@ -105,5 +113,5 @@ Command::
 The proof was run on the placed netlist of this checkout's build, from the
 frozen RTL. The reset assumption means the proof says nothing about the
 cycles before the first reset, which the functional modes never use. The
-gate-level bench runs of the sign-off were not run here, and the bound
-assertion has no target in the flat netlists.
+gate-level bench runs of the sign-off were not run here, and the index
+check runs on the RTL only.

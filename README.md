@@ -103,7 +103,8 @@ sign-off, and the tools listed in `tools/README.rst`. Open tools (OpenROAD,
 KLayout, Verilator) do the rest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off of
-the sources (lock, design, bench and mutants), the slice flow through global
+the sources (lock, design, bench and mutants), the bench runs with the
+primitive queue's index check bound in, the slice flow through global
 placement with its equivalence proof and floorplan check, and the early
 constraint checks of both levels, and ends with a count of passed and failed
 steps.
@@ -113,7 +114,7 @@ views of each (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
 `build/handoff`. `make signoff` runs the sign-off command on the slice and
 then on the top, one whole run at a time, and then the own checks on the
 routed netlists (`make checks`: scan shift, four-state reset, memory BIST,
-flat timing). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
+flat timing, and the queue index check on the RTL). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
 `slice-layout-check`, `top-synth` to `top-final`, `top-abstract`,
 `top-layout-check`. build/ holds every generated file, and a stage runs again
 only when the content of its inputs changes.
