@@ -93,6 +93,11 @@ with code 1 (make with code 2), and every good run with code 0.
        moved ahead of the trunk root, func mode at SS.
      - ``func SS: FAIL core_clk skew 254.3 ps over all, limit 100``
      - all six mode and corner runs PASS (skew 69.3 ps at SS)
+   * - ``tests/queue_index.py``
+     - Copy of ``prim_queue.sv`` whose read pointer counts on past 11, in
+       place of the source (``--replace``), ``peak`` run only.
+     - ``FAIL  +test=peak ... exit 1, 99584 index check failures``
+     - queue index check PASS, 12 of 12 runs
    * - ``scripts/flat_timing.tcl``
      - The slice's SPEF named at a path that does not exist.
      - ``func SS: FAIL no result``, after ``STA-1640 cannot read``
