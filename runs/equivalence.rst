@@ -12,11 +12,10 @@ Cause
 -----
 
 The findings of the reference list unknowns of two kinds. Constant unknowns
-fill the unused default arms of the state decoders in ``bin_walker`` and
-``slice_bist``, and the strict proof below shows that none of them shows
-at an output after a reset. The other kind
-is the read of the queue head in ``prim_queue`` (``rtl/slice/prim_queue.sv``,
-line 135)::
+fill the default arms of the state decoders in ``bin_walker`` and
+``slice_bist``, and the strict proof below shows that none of them reaches an
+output after a reset. The other kind is the read of the queue head in
+``prim_queue`` (``rtl/slice/prim_queue.sv``, line 135)::
 
    assign head = entry[read_pointer];
 
@@ -111,7 +110,7 @@ Command::
    make slice-equiv THREADS=2
 
 The proof was run on the placed netlist of this checkout's build, from the
-frozen RTL. The reset assumption means the proof says nothing about the
+frozen RTL. CI runs it with eight threads, which was not timed here. The reset assumption means the proof says nothing about the
 cycles before the first reset, which the functional modes never use. The
 gate-level bench runs of the sign-off were not run here, and the index
 check runs on the RTL only.
