@@ -68,15 +68,17 @@ the slice and the top, and every own check.
 Open, as `signoff/pending` lists:
 
 - The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
-  rotating pattern falls to 902 and 960 at depths 4 and 8.
+  rotating pattern falls to 902 and 960 at depths 4 and 8, because the north
+  slices' walkers hold for up to 19 cycles while their staging slots drain
+  through the shared AXI4 port (`runs/depth.rst`).
 - The locked limits give 50,000 planned cells for the slice and 26,000 for
   the top, twice the requirements' estimates of 25,000 and 13,000. They are
   copied unchanged, and the figure is open with the limits' owner.
 
 Known weaknesses: power, IR drop and macro timing rest on the kit's
 typical-only register-file views; DRC ran on a sample of windows (36 of 126
-in the slice, 276 of 1,376 at the top); the slice's equivalence proof lets
-the reference's unknown values take any value; flat hold is +1.5 ps at FF;
+in the slice, 276 of 1,376 at the top); the slice's equivalence proof starts
+from a four-cycle reset (`runs/equivalence.rst`); flat hold is +1.5 ps at FF;
 mutant survivors are argued invisible at the ports from the RTL, not
 proved.
 
@@ -101,7 +103,8 @@ sign-off, and the tools listed in `tools/README.rst`. Open tools (OpenROAD,
 KLayout, Verilator) do the rest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off of
-the sources (lock, design, bench and mutants), the slice flow through global
+the sources (lock, design, bench and mutants), the bench runs with the
+primitive queue's index check bound in, the slice flow through global
 placement with its equivalence proof and floorplan check, and the early
 constraint checks of both levels, and ends with a count of passed and failed
 steps.
@@ -111,7 +114,7 @@ views of each (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
 `build/handoff`. `make signoff` runs the sign-off command on the slice and
 then on the top, one whole run at a time, and then the own checks on the
 routed netlists (`make checks`: scan shift, four-state reset, memory BIST,
-flat timing). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
+flat timing, and the queue index check on the RTL). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
 `slice-layout-check`, `top-synth` to `top-final`, `top-abstract`,
 `top-layout-check`. build/ holds every generated file, and a stage runs again
 only when the content of its inputs changes.
