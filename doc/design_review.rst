@@ -152,8 +152,9 @@ sign-off runs by level and check.
        completion distance. Issue holds only when the bins that can complete
        among the requests in flight outnumber the free slots. Rotations over
        several rows with many bins in step stay below 990 (897 for five x
-       offsets over three rows, in a slice-level run of the RTL), and are an
-       open weakness.
+       offsets over three rows, in a slice-level run of the RTL), because the
+       lane holds the walker while its completing bins outnumber its free
+       slots, and are an open weakness.
      - ``peak`` with repeated, alternating and rotating boxes: 1000, 1000 and
        1000 per 1,000 cycles; assertion ``slot_room`` in the slice
    * - 17

@@ -331,12 +331,18 @@ Staging queue
 Each lane has a ring of three staging slots of 256 bits, with the group
 address and the halfword mask. A slot is freed with the second flit of its
 group. Two slots gave 930 to 963 primitives per 1,000 cycles on alternating
-boxes, and three give every phase of the ``peak`` run at least 990 (runs/,
-``peak``). Rotations over several rows with many bins in step stay below 990
-with three slots (897 for five x offsets over three rows, in a slice-level
-run of the RTL), because their completions come in bursts that the link,
-limited by two drain credits and a five-cycle credit loop to 0.4 groups a
-cycle, cannot absorb. Those patterns are not part of the ``peak`` run.
+boxes, and three give every phase of the ``peak`` run at least 990 (the
+bench's ``peak`` run in both sign-off runs). Rotations over several rows with
+many bins in step stay below 990 with three slots (897 for five x offsets over
+three rows in the first slice-level run of the RTL, 896 to 919 in the later
+runs of *Primitive queue depth*, section Rotation over several rows at slice
+level). Several bins of a lane reach the ends of their groups within a few
+cycles of each other, and the lane holds the walker while the bins that can
+complete outnumber its free slots, which free only as each group is copied
+from the group buffer and sent. Three or four drain credits in place of two
+gain only 1 to 6 primitives per 1,000, so the link's credit loop is not the
+main limit. Those patterns are not part of the ``peak`` run, and they stand as
+a weakness in *Binning list writer: ports and registers*, section Limits.
 
 Drain link
 ~~~~~~~~~~
@@ -694,7 +700,11 @@ holds for a few cycles. The depth is fixed from the first synthesis's cell count
 ``tests/depth_sweep.py`` checks the peak pattern at depths 4, 8 and 12, because
 the sign-off bench cannot override parameters.
 
-Figure: see runs/ (``peak`` at depths 4, 8 and 12).
+The rotating phase of ``peak`` gives 902, 960 and 1,000 primitives per 1,000
+cycles at depths 4, 8 and 12. At the two smaller depths the north slices'
+walkers hold while all eight slices contend for the port, and the queue fills
+before the drain credits return (*Primitive queue depth*, section Where the
+queue fills). The shipping depth is therefore 12.
 
 IR drop
 ~~~~~~~
