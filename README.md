@@ -71,12 +71,13 @@ Open, as `signoff/pending` lists:
   rotating pattern falls to 902 and 960 at depths 4 and 8, because the north
   slices' walkers hold for up to 19 cycles while their staging slots drain
   through the shared AXI4 port (`runs/depth.rst`).
-- The locked limits give 50,000 planned cells for the slice and 26,000 for
-  the top, twice the requirements' estimates of 25,000 and 13,000. They are
-  copied unchanged, and the figure is open with the limits' owner.
 
-Known weaknesses: power, IR drop and macro timing rest on the kit's
-typical-only register-file views; DRC ran on a sample of windows (36 of 126
+Known weaknesses: boxes that rotate over several rows of one slice give
+896 to 919 primitives per 1,000 cycles in slice-level runs (897 in the first),
+below the 990 of the `peak` patterns, because a lane holds the walker while
+its completing bins outnumber its three free staging slots (`runs/depth.rst`,
+and the Limits section of `doc/interface.rst`); power, IR drop and macro
+timing rest on the kit's typical-only register-file views; DRC ran on a sample of windows (36 of 126
 in the slice, 276 of 1,376 at the top); the slice's equivalence proof starts
 from a four-cycle reset (`runs/equivalence.rst`); flat hold is +1.5 ps at FF;
 mutant survivors are argued invisible at the ports from the RTL, not
