@@ -359,6 +359,13 @@ def case_resets():
         frame = case.frame(heap_base=heap_base, heap_chunks=heap_chunks)
         for _ in range(count):
             case.add(frame, random_box(rng), random_step(rng), gap=random_gap(rng, 0.9))
+
+    # 4: cut by core resets of the shortest pulse, with every lane's absolute entries spanning
+    # words at every other word, so that the write buffers fill; 5: the frame after each reset
+    for count in (400, 12):
+        frame = case.frame(heap_base=0x0100_0000)
+        for number in range(count):
+            case.add(frame, (0, 0, 31, 7), 1 if number < 2 else 40000)
     case.finish()
     assert case.frames[2]["model"].links == 0
     return case

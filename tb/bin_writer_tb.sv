@@ -69,6 +69,11 @@ module bin_writer_tb;
   localparam int READY_AFTER_RESET = 41;
   localparam int CTL_QUIET_FROM = 10;
 
+  // shortest core reset pulse, and the cycles after the first word of a frame at which it falls
+  localparam int SHORTEST_RESET = 4;
+  localparam int SHORT_RESET_FROM = 22;
+  localparam int SHORT_RESETS = 8;
+
   logic         clk_core;
   logic         clk_ctl;
   logic         clk_test;
@@ -921,6 +926,29 @@ module bin_writer_tb;
     rst_core_n = 1;
     rst_ctl_n = 1;
     cycles(READY_AFTER_RESET + 8);
+
+    // core resets of the shortest pulse in frame 4, each followed by frame 5. The reset points
+    // step one cycle at a time through a window that was found to meet a full write buffer.
+    ctl_write(IRQ_ENABLE, IRQ_FLUSH);
+    program_heap(4);
+    for (int offset = SHORT_RESET_FROM; offset < SHORT_RESET_FROM + SHORT_RESETS; offset++) begin
+      expect_frame(4);
+      queue_words(4);
+      wait_words_left(field(4, F_COUNT) - 1, 4000, "frame 4");
+      cycles(offset);
+      rst_core_n = 0;
+      prim_hold = 1;
+      cycles(SHORTEST_RESET);
+      drop_words();
+      flush_pending = 0;
+      no_frame_open = 1;
+      early_accept_cycle = -1;
+      expect_frame(5);
+      queue_words(5);
+      rst_core_n = 1;
+      prim_hold = 0;
+      close_frame(5);
+    end
   endtask
 
   task automatic test_bist();
@@ -1121,6 +1149,7 @@ module bin_writer_tb;
     case (name)
       "chunks": return 60000;
       "random", "span", "heap", "forward": return 50000;
+      "resets": return 60000;
       default: return 25000;
     endcase
   endfunction
