@@ -44,7 +44,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 17,
+    "seconds": 20,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 17,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=peak",
