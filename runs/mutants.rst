@@ -1,0 +1,245 @@
+Mutant survivors of both levels
+===============================
+
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic at each level, and runs the bench on each. The
+slice's mutants are drawn in ``dut.u_slice0`` and the top's anywhere in
+``bin_writer``, and both levels run the same bench through the top's ports.
+A mutant is caught when a run fails or hangs. The whole sign-off runs of
+both levels left six survivors in the slice's draw and five in the top's.
+This record gives the stimulus that now catches one of them and the reason
+why each of the others cannot be caught at the ports.
+
+Each survivor was first read in the RTL as the check draws it. The check
+mutates one cell of the elaborated design, so a mutant inside a loop or a
+lane belongs to one lane, one slot or one register alone. The place was
+read from the check's mutated netlist (``mutants/mutated.v`` in its output
+folder), where every mutant is gated by its number. That netlist was then
+simulated with the testbench on streams aimed at each survivor, in a scratch
+copy outside the repository, to confirm the reading.
+
+Buffer count without reset
+--------------------------
+
+Top mutant 20 removes the reset of ``buffer_count`` in lane 3 of slice 2
+(``rtl/slice/bin_lane.sv``, line 369). The head and tail pointers of the
+lane's write buffer keep their reset. During a reset the mutant buffer goes
+on popping one word a cycle, because ``write_group`` is cleared. A buffer
+that holds four words when the reset starts therefore still holds one after
+a reset of four cycles, the shortest pulse that the ports allow. That word
+is popped in the first cycle after the reset and moves the head one entry
+ahead of the tail. From then on every second half of a spanning entry in
+that lane is written one span late, and the drain sends its group without
+it. The resets run reset the core only with pulses of 12 cycles or more,
+which drain any buffer, so the mutant survived.
+
+The resets run now ends with eight core resets of four cycles in frame 4 of
+``tests/cases/resets``. Every word of that frame covers the bins of rows 0
+to 7, and after two delta entries every entry is absolute, so that every
+lane spans a word at every other entry and its buffer fills. Each reset
+falls a fixed number of cycles after the first word of the frame is
+accepted, 22 for the first and one more for each next one, and each is
+followed by frame 5 (12 words of the same kind), whose lists, ``PRIMS``,
+``DROPPED`` and ``HEAP_NEXT`` are checked as in every other frame. The
+window was found with a sweep in the scratch copy, which printed the
+buffer's count at the first reset edge. The reset 25 cycles after the first
+word meets four words in the buffer of slice 2's lane 3, so the window
+covers three cycles either side. The testbench itself reads only the ports.
+The run now takes 19,577 cycles instead of 7,374, and its watchdog was
+raised to 60,000 cycles.
+
+The mutation was also applied by hand to a scratch copy of the RTL, with
+the reset of ``buffer_count`` kept in every lane except lane 3 of slice 2,
+and the resets run was simulated there with the simulator of
+``tools/tools.mk`` (``SIM``), two-state with every register starting at
+zero.
+
+.. code-block:: sh
+
+   cd $WORK/h20 && $(SIM) $(call SIM_THREADS,1) $(cell_models) rtl/models/*.v \
+       rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/axi_memory.sv tb/bin_writer_tb.sv \
+       +test=resets +period_ns=1.176
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Testbench
+     - Result
+   * - clean
+     - new resets run
+     - BENCH PASS, 19,577 cycles
+   * - hand mutant 20
+     - new resets run
+     - BENCH FAIL, ``bin 158: halfword 16 (chunk 158, 16) is 8000, expected 45c2``
+   * - hand mutant 20
+     - resets run before the change
+     - BENCH PASS
+   * - check's netlist, mutant 20
+     - new resets run
+     - BENCH FAIL, the same first line
+
+Bin 158 is bin (30, 4), in lane 3 of slice 2. The bench passes in the
+sign-off command's Verilator build of both levels
+(``signoff run signoff/bin_slice.toml --only bench -j 3 --out
+/var/cache/blw/mut/so_bench_slice``, 15 of 15 items, and the same for
+``bin_writer`` into ``so_bench_top``, 17 of 17 items). The resets run took
+2.6 s there, and the bench's ``seconds`` entry of both designs was raised
+from 17 to 20.
+
+No new bench run was added. The sign-off command accepts at most twelve
+runs, and both designs already list twelve (a design with a thirteenth
+failed the ``design`` check: ``13 runs (at most 12)``). The new stimulus is
+therefore a phase of the resets run.
+
+Survivors that change no port
+-----------------------------
+
+The other survivors of both draws cannot change a port that the bench
+checks, for the reasons below. Each was simulated from the check's netlist
+on the new resets run and on streams aimed at it in the scratch copy, and
+each passed there as it did in the check. These are readings of the RTL with
+simulations in support, not proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Why no port changes
+   * - slice 14
+     - ``bin_lane.sv:205``, bit 36 of ``write_state`` (tail bit 4)
+       inverted in the first-write compare of lane 1
+     - The compare is used only in the cycle after a request to the same
+       bin, on the state just written for that bin. That state has position
+       0 only after a hand-off to a spare chunk, whose number is 1,024 or
+       more, or after an end marker, which no append to the same bin follows
+       within the frame. A tail of ``{4'd0, bin}`` at position 0, with or
+       without bit 4 inverted, is never met there.
+   * - slice 15
+     - ``bin_lane.sv:150``, reset value of ``read_addr`` in lane 0 is 8
+       instead of 0
+     - ``read_addr``, and ``update_addr`` and ``write_addr`` behind it, reach
+       the memories, the completions, the levels and the hold check only
+       with their valid bits, which reset to 0. The first request after the
+       reset loads its own address.
+   * - slice 27
+     - ``group_drain.sv:103``, pending choice of lane 1 at slot 1 and ring
+       step 2 inverted
+     - The term is the first candidate of the loop, so any valid slot with
+       words left to read overrides it. It adds reads of slot 1 only while
+       slot 1 is free and still has unread words, which is the case only in
+       the first cycles after a core reset, within the 32 cycles of bin-state
+       initialization. A completion that claims the slot later sets its
+       issued and landed bits anew.
+   * - slice 31
+     - ``bin_lane.sv:220``, ``append & !use_delta`` stuck at 1 in the
+       second-half write of lane 3
+     - The extra halfword goes to the position after a delta entry or an end
+       marker, in the same word. The bin's next entry, pad or end marker
+       writes that halfword before the group can complete, and after an end
+       marker the drain sends it as zero with its strobes off.
+   * - slice 96
+     - ``prim_queue.sv:108``, reset input of the clock gate of queue entry 8
+       held inactive
+     - Entry 8 then keeps its contents through a reset. It has no reset of
+       its own, and the queue reads it only after a push has written it.
+   * - slice 102
+     - ``group_drain.sv:92``, ``group_write && slot_valid`` stuck at 1 for
+       slot 0 of lane 3
+     - For a valid slot the term only reads a finished word early. A free
+       slot 0 has unread words only between a core reset and the first
+       completion of lane 3, which always claims slot 0. In that time no
+       group above number 0 is written, so the term can only read the free
+       slot on a stale buffer entry, and the claim sets its bits anew. The
+       same fault on slot 2 of any lane is caught by a burst on one bin
+       after a reset, because a slot 2 not yet claimed outranks a valid
+       slot 0 in the urgent choice.
+   * - top 10
+     - ``prim_input.sv:114``, clamp of ``x0`` above 31 gives 30
+     - A box with ``x0 > 31`` is dropped, so its clamped box is never
+       loaded.
+   * - top 24
+     - ``bin_lane.sv:407``, bit 0 of the level of bin 12 in slice 1, lane 0
+       (bin (1, 12)) held at 0
+     - The level feeds only the hold check, and a lower level only counts
+       more possible completions and hand-offs. It can delay an issue until
+       the requests to that bin in flight are written, and never changes
+       what is written. No run and no stream around bin (1, 12) showed a
+       change of even one cycle, and no port rule bounds such a delay.
+   * - top 93
+     - ``bin_lane.sv:351``, reset input of the clock gate of write-buffer
+       entry 1 in slice 3, lane 1 held inactive
+     - As slice 96: the entry keeps its contents through a reset and is read
+       only after a push.
+   * - top 104
+     - ``bin_lane.sv:279``, ``write_span`` of slice 3, lane 0 without reset
+     - ``write_span`` follows the update stage, which the reset clears at its
+       first edge, so it is 0 from the second reset cycle on. Its one extra
+       push falls in a cycle in which the buffer itself is held in reset.
+
+Check figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - slice
+     - last whole sign-off
+     - 86.7% (26 of 30)
+     - 90.0% (18 of 20)
+     - 14, 15, 27, 31, 96, 102
+   * - slice
+     - this change
+     - 86.7% (26 of 30)
+     - 90.0% (18 of 20)
+     - 14, 15, 27, 31, 96, 102
+   * - top
+     - last whole sign-off
+     - 90.0% (27 of 30)
+     - 90.0% (18 of 20)
+     - 10, 20, 24, 93, 104
+   * - top
+     - this change
+     - 93.3% (28 of 30)
+     - 90.0% (18 of 20)
+     - 10, 24, 93, 104
+
+The runs of this change were ``signoff run signoff/bin_slice.toml --only
+mutants -j 3 --out /var/cache/blw/mut/so_mut_slice`` (479 s) and the same for
+``signoff/bin_writer.toml`` into ``/var/cache/blw/mut/so_mut_top`` (1,012 s).
+The figures before them are those of the last whole sign-off runs of both
+levels (``runs/bin_slice_signoff.rst``, ``runs/bin_writer_signoff.rst``).
+Both draws kept their numbers. Mutant 20 is now caught by the resets run,
+with the first line shown above.
+
+.. code-block:: text
+
+   20,all,caught,test=resets,"rtl/slice/bin_lane.sv:369: u_slice0.u_bist.rst_n stuck at 1 as the
+   condition of 'if (!rst_n) begin', in the logic of u_slice2.u_lane3.buffer_count"
+
+The check itself proved seven mutants of the draws to change no output and
+replaced them, in the runs before and after alike: slice 0, 7, 24 and 100
+(``head_end``, the BIST counter, ``pending`` and the pending ring term of
+``group_drain``) and top 22, 91 and 92 (the pad term of the second-half
+write, ``flush_bin`` and ``init_seen`` of the walker).
+
+Open points
+-----------
+
+The reset window of the resets run rests on the present timing of the
+slices. A change that moves the cycle at which lane 3 of slice 2 holds four
+words by more than three cycles would let mutant 20 pass again without any
+run failing. Mutant 24 changes timing only, and the bench has no rule to
+judge it by. The reasons for the other survivors were not proved by an
+equivalence check.
+
+Only the ``design``, ``lock``, ``bench`` and ``mutants`` checks were run
+with the changed resets run. Coverage and the gate-level runs of ``gatesim``
+on both netlists, which repeat every bench run from random and all-ones
+starts, were not run with it.

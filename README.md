@@ -46,7 +46,7 @@ estimates.
 | IR drop, top | 1.8% | 0.723% (5.57 mV) at 180.5 mW, bumps at 50 um, estimate | top sign-off |
 | Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.5 mW, estimate | sign-off runs |
 | Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.4% | sign-off runs |
-| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 27 of 30, 90% control | sign-off runs |
+| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 28 of 30, 18 of 20 control | mutant check of both levels, `runs/mutants.rst` |
 | Scan | 34 chains, shift through each | 34 chains pass on the routed netlists (4 x 1,820/1,821 flops a slice, 2 x 2,958 top) | `make check-scan` |
 | Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), RTL and routed netlists | `make check-reset` |
 | Memory BIST on netlists | clean pass, injected stuck bits found | pass on both routed netlists | `make check-bist` |
@@ -78,7 +78,7 @@ typical-only register-file views; DRC ran on a sample of windows (36 of 126
 in the slice, 276 of 1,376 at the top); the slice's equivalence proof lets
 the reference's unknown values take any value; flat hold is +1.5 ps at FF;
 mutant survivors are argued invisible at the ports from the RTL, not
-proved.
+proved (`runs/mutants.rst`).
 
 ## Layout of the repository
 
