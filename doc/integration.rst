@@ -279,5 +279,25 @@ clean checkout and writes them under ``build/handoff/bin_writer/`` and
        files that they source. They read the port budgets through the sign-off
        command's SDC procedures, ``/opt/signoff/sdc.tcl``.
 
-The grid's strap and via plan, the drop maps, and the timing and IR summaries
-of the sign-off run are kept in the project's run records.
+The views come from the routed layout of each level. The GDS merges the
+router's DEF with the kit's cell layouts, the LEF and Liberty are written by
+the router from the final database and its SPEF, one corner a session, and the
+SPEF comes from the router's extraction with the kit's rules. The netlist is
+the final database's, and the SDC files are those that the sign-off runs read.
+
+The grid's strap and via plan is described in *Binning list writer: power
+grid*. The drop maps, and the timing and IR summaries of the release run, are
+kept in the project's run records.
+
+
+Estimates
+---------
+
+The kit's register-file views are typical-only and carry placeholder power.
+Every figure that depends on the macros is therefore an estimate: the macros'
+timing at SS and FF (their typical view with a 10% derate), the virus power
+(the macros counted at 2.0 mW and 0.8 mW each), and the static drop maps and
+figures that rest on that power. The GDS holds empty cells for the macros, so
+the layout checks see their abstracts only. Real macros of the same size and
+pins must replace them, and timing and drop must be checked again with their
+views.
