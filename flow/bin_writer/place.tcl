@@ -30,6 +30,8 @@ foreach slice $slices {
     regexp {^u_slice([0-7])$} [$slice getName] -> index
     dict set slice_place [$slice getName] [list [expr {$index % 4}] [expr {$index / 4}]]
     set column_west([expr {$index % 4}]) [ord::dbu_to_microns [[$slice getBBox] xMin]]
+    set row_south([expr {$index / 4}]) [ord::dbu_to_microns [[$slice getBBox] yMin]]
+    set row_north([expr {$index / 4}]) [ord::dbu_to_microns [[$slice getBBox] yMax]]
 }
 set channel [expr {$column_west(1) - $column_west(0) - [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getWidth]]}]
 
@@ -41,6 +43,23 @@ proc add_repeater {column y loads} {
     set name [get_full_name $buffer]
     lappend ::link_repeaters $name
     return $name
+}
+
+# mean height of the strip's loads in the first placement, within the rows'
+# span
+proc load_height {iterms default} {
+    set heights {}
+    foreach iterm $iterms {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] - - y
+            lappend heights [ord::dbu_to_microns $y]
+        }
+    }
+    if {![llength $heights]} {
+        return $default
+    }
+    set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    return [expr {min(max($y, $::row_south(0)), $::row_north(1))}]
 }
 
 proc output_net {name} {
@@ -108,9 +127,16 @@ foreach slice $slices {
         } elseif {[lindex $driver 1] >= 1 && [$net getBTerms] eq {}} {
             # slice to top: a repeater beside the pin and in each channel west
             # of it; the last wire into the strip stays free for hold repair
-            set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? [pin_name $other] : [continue]}}]
+            # The repeater in the first channel stands at the height of the
+            # collectors it feeds rather than at the pin's. At the pin's height
+            # the south row's drain data came down that channel, from the row
+            # channel or the kept M6 bands, and went up again to collectors
+            # north of the row channel, twice through the band south of it.
+            set inputs [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+            set loads [lmap other $inputs {pin_name $other}]
+            set strip_y [load_height $inputs $y]
             for {set column 0} {$column <= [lindex $driver 1]} {incr column} {
-                set repeater [add_repeater $column $y $loads]
+                set repeater [add_repeater $column [expr {$column == 0 ? $strip_y : $y}] $loads]
                 if {$column > 0} {
                     lappend crossing_nets [output_net $repeater]
                 }
