@@ -84,7 +84,10 @@ set_io_pin_constraint -pin_names [get_ports {axi_*}] -region top:0-$north_end
 set_io_pin_constraint -pin_names [get_ports {prim_* ctl_* test_mode scan_* clk_ctl clk_test rst_*}] -region left:*
 set trunk_y [expr {$south_row + $slice_height + $row_channel / 2}]
 place_pin -pin_name clk_core -layer M6 -location [list 0 $trunk_y] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Pins keep a quarter micron apart. At the least spacing the control port's
+# pins, about 110, stood within 7 um of the west edge at the row channel,
+# and their wires crowded the strip's M2 and M4 there.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.25
 
 source [file join [file dirname [info script]] grid.tcl]
 
