@@ -46,7 +46,10 @@ proc add_repeater {column y loads} {
 }
 
 # mean height of the strip's loads in the first placement, within the rows'
-# span
+# span and at most 50 um from the pin's height
+# Links that changed height by 100 um or more missed the slew limit at the
+# next repeater by up to 127 ps after routing, with the strongest buffer
+# driving them.
 proc load_height {iterms default} {
     set heights {}
     foreach iterm $iterms {
@@ -59,6 +62,7 @@ proc load_height {iterms default} {
         return $default
     }
     set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    set y [expr {min(max($y, $default - 50.0), $default + 50.0)}]
     return [expr {min(max($y, $::row_south(0)), $::row_north(1))}]
 }
 
