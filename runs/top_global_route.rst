@@ -1,0 +1,244 @@
+Top global route
+================
+
+The top's global route (``flow/bin_writer/global_route.tcl``) routes the
+strip, the channels and the links over the slices before detailed routing.
+On the layout of the second pass it left 1,529 overflows after its repair
+round (1,605 in the first pass), and detailed routing cleared them. The runs
+below bring that figure down by moving the repeaters of the drain links, and
+state what is left.
+
+Cause
+-----
+
+The overflow was upright (M3 1,070, M5 157, M7 141) in one band of the strip
+and of the first channel, y 144 to 153 um, just south of the row channel.
+The global route named its tightest area over the west edge of slice 0:
+
+.. code-block:: text
+
+   Tightest area (33.1, 148.2) (35.3, 150.5) um: 175% of what detailed
+   routing can fill; 2.4% of the die is above 100%.
+   violation type: Vertical congestion
+       srcs: net:_07034_ net:_07047_ net:_07105_ net:_07112_ net:_07436_
+             net:link_repeater_net1466 net:link_repeater_net1474
+             net:link_repeater_net326 net:link_repeater_net390
+       comment: capacity:8 usage:9 congestion:1
+       bbox = (33.0600, 149.3400) - (33.6300, 149.9100) on Layer -
+
+Over the slice only M7 runs upright there, so a few wires fill it. The
+route guides of that layout were counted across the line y = 148.2 um west
+of x = 45 um: 1,425 upright crossings. Of these, 477 carried the south row's
+drain data into its collectors, 164 the north row's drain data, 116 the
+collectors' outputs and 101 clocks.
+
+Two things put the drain data into that band. The drain collectors of every
+slice sit around the row channel (those of slices 0 to 3 from y 101 to
+224 um, median 162 um), because the select logic that follows them mixes
+both rows and feeds the AXI4 pins on the north edge. And every repeater of a
+far slice's drain link stood at its slice pin's height, the one in the first
+channel included. A link of the south row therefore reached the first
+channel at its pin (y 89 to 149 um) and then turned north to its collectors;
+where the kept M6 bands over slice 0 were full it took the row channel, came
+down the first channel or the west edge of slice 0 and went up again. Of the
+516 links from the second channel to the first in the south row, 134 crossed
+the band on the way in, and 209 of the 486 wires from the first channel into
+the strip crossed it again on the way out.
+
+Fix
+---
+
+The repeater of a drain link in the first channel now stands at the mean
+height of the strip loads it feeds, taken from the first placement, within
+the rows' span and at most 50 um from its pin's height
+(``flow/bin_writer/place.tcl``). The others keep their pin's height. A link
+then changes height over the slices on M7, in the far channels or across the
+row channel, where there is room, and enters the strip nearer to its
+collectors. Unbounded, it brought the overflow to 73 (28 with the pin
+spacing below), but the routed ECO round then stopped on 11 slew misses (326
+to 447 ps against 320 ps) at first-channel repeaters whose links changed
+height by 134 to 199 um, and with a bound of 100 um on one miss (403 ps).
+The bound of 50 um gives up part of the gain for that.
+
+The pins of the top now keep 0.25 um apart (``place_pins -min_distance`` in
+``flow/bin_writer/floorplan.tcl``). At the least spacing the 107 pins of the
+control port stood within 7 um of the west edge (y 156.3 to 163.3 um), and
+most of the 73 overflows then left were single M2 and M4 tracks among their
+wires and the clock nets there. They now spread from y 152 to 316 um. The
+AXI4 pins still fit west of 118.3 um (x 30.2 to 118.2 um).
+
+Results
+-------
+
+Overflows of the final global route, after its repair round, per layer.
+The first column is the layout of the second pass (logs and reports kept in
+``/var/cache/blw/grt/before``), the second that of both changes
+(``make top-final THREADS=6``, ``build/bin_writer``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before
+     - After
+   * - M2
+     - 42
+     - 6
+   * - M3
+     - 1,070
+     - 100
+   * - M4
+     - 52
+     - 32
+   * - M5
+     - 157
+     - 20
+   * - M6
+     - 67
+     - 1
+   * - M7
+     - 141
+     - 8
+   * - total (first route)
+     - 1,529 (1,605)
+     - 167 (182)
+   * - tightest area
+     - 175% at (33.1, 148.2)
+     - 113% at (11.4, 139.1)
+   * - die above 100%
+     - 2.4%
+     - 1.0%
+   * - global-route wire length
+     - 882,505 um
+     - 802,729 um
+   * - global-route run time (second route)
+     - 50 s
+     - 39 s
+
+The goal of no overflow at global route is not reached. The 167 overflows
+left lie on 166 gcell edges, none over by more than 2 tracks: upright in the
+first channel where it meets the north row (x 20 to 30 um, y 160 to 170 um),
+which the links bounded at 50 um now climb, and among the strip's own cells
+and clock nets beside the row channel. The router reports free tracks on
+all of them and ends its rounds early there (round 26 of 50, and of 100 when
+given 100).
+
+Detailed routing of that layout ended with 0 violations (712,050 um,
+364,880 vias, 74 s, against 765,696 um, 379,456 vias and 101 s before), and
+so did the ECO round's routing of the cells it changed. Slack in ps, from
+``build/bin_writer/reports/5_route.timing.txt`` and ``5_3_eco.timing.txt``
+(extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - after global route, before
+     - -12.4
+     - +9.9
+     - +185
+     - -6.8
+   * - after global route, after
+     - +12.4
+     - +29.2
+     - +214
+     - +0.3
+   * - routed, before the ECO round
+     - +49.0
+     - +21.0
+     - +246
+     - +10.9
+   * - after the ECO round, before
+     - +41.4
+     - +17.8
+     - +225
+     - +9.0
+   * - after the ECO round, after
+     - +33.1
+     - +21.2
+     - +247
+     - +11.6
+
+The ECO round still stops on one slew miss, at ``link_repeater2144/A``
+(412.6 ps against 320 ps). Its link changes height by the full 50 um, from
+the repeater west of slice 5 at y 274.9 um to the first channel at
+224.6 um, and its driver stayed a ``BUFx4f``, below the round's threshold for
+the strongest buffer. The final stage, the GDS, the layout check and the
+sign-off runs therefore did not run on this layout.
+
+Tries
+-----
+
+Each try ran from placement to the global route (``make top-global-route
+THREADS=6``), overflows after the repair round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Overflow
+     - Result
+   * - placement that swells cells where routes crowd, with the global
+       route's layer adjustments
+     - 1,503
+     - the crossing traffic stays; dropped
+   * - collectors fenced in the east 12.3 um of the strip, south and north
+       of the row channel's middle by row
+     - 3,055 (M4 1,325, M2 845)
+     - their outputs crowd the strip sideways; dropped
+   * - first-channel repeater at its loads' height, south row up to the
+       north row's edge, north row down to the south row's edge
+     - 940 (M4 588, M2 286)
+     - the row channel over slice 0 overflows
+   * - the same, each row within its own height
+     - 1,260
+     - the upright band returns
+   * - the same, south row up to the north row's edge, north row within
+       its own height
+     - 719
+     -
+   * - the same, south row unbounded, north row within its own height
+     - 470
+     -
+   * - the same, within the rows' span
+     - 73
+     -
+   * - and pins 0.25 um apart
+     - 28
+     - kept
+   * - and placement that swells cells where routes crowd
+     - 81
+     - dropped
+   * - and 100 rounds of the global route
+     - 28
+     - no change; dropped
+   * - unbounded, routed
+     - 28
+     - ECO round stops on 11 slew misses (326 to 447 ps)
+   * - bounded at 100 um from the pin, routed
+     - 44
+     - ECO round stops on 1 slew miss (403 ps)
+   * - bounded at 50 um from the pin, routed
+     - 167
+     - ECO round stops on 1 slew miss (413 ps); kept
+
+The slice's own global route (``build/bin_slice/logs/5_route.log``, not run
+again) reports 3 gcell edges over the adjusted capacity by 3 tracks, all
+with free tracks.
+
+Not run
+-------
+
+The final stage, the GDS merge, ``make top-layout-check`` and
+``signoff run signoff/bin_writer.toml --only slack,electrical,clocks`` were
+not run on the new layout, since the ECO round stopped. The sign-off's
+timing and the flat skew across the hierarchy are therefore unchecked, and
+so is the die area, which the floorplan leaves as it was (the outline code
+is unchanged). Open points: the slew of first-channel repeaters whose links
+change height (a stronger repeater, or the change split over two channels),
+and the 167 overflows left, which point at the first channel where it meets
+the north row.
