@@ -200,6 +200,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_pitch -offset $m5_strap_offset -starts_with POWER
+
+# a second set of M5 straps half a pitch over; with one set, a bin-state
+# macro met a single strap pair and the rails between the columns ran 5.4 um
+# from strap to strap, and both showed as hot spots at the virus load
+set m5_fill_offset [expr {$m5_strap_offset + $m5_pitch / 2}]
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_pitch -offset $m5_fill_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch [expr {$band_period * $m6_pitch}] -offset $m6_strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -253,7 +259,7 @@ set plan [open $results/2_floorplan.plan.tcl w]
 foreach name {utilization aspect core_width core_height margin die_width die_height
               tap_distance halo_x halo_y middle_x east_x column_y column_width column_height
               m6_pitch m6_offset band_period band_tracks m6_keep_bands
-              m6_strap_width m6_strap_spacing m6_strap_offset m5_pitch m5_strap_width m5_strap_offset} {
+              m6_strap_width m6_strap_spacing m6_strap_offset m5_pitch m5_strap_width m5_strap_offset m5_fill_offset} {
     set value [set $name]
     if {$name eq "m6_keep_bands"} {
         set value [lmap band $value {format "%.4f %.4f" {*}$band}]
