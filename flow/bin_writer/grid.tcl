@@ -66,6 +66,75 @@ foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
 
+# channel straps: the M5 straps of the channels west of the slices met M6
+# only north and south of the rows, so the repeater rows halfway up a slice
+# hung on 70 um of M5; M6 straps now cross each channel at the heights of
+# the slice's own M6 supply pins, which no pin of the slice uses, with vias
+# to the channel's M5 and M7 straps of their net
+set tech [ord::get_db_tech]
+proc layer_wires {net layer} {
+    set found {}
+    foreach swire [[$::block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+                lappend found [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    return $found
+}
+proc block_via {prefix} {
+    foreach via [$::block getVias] {
+        if {[string match $prefix* [$via getName]]} {
+            return $via
+        }
+    }
+    error "grid: no via $prefix* in the grid"
+}
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m5_m6_via [block_via via5_6_120_288_]
+set m6_m7_via [block_via via6_7_544_288_]
+# the straps stop short of the slices' M6 obstructions on both sides
+set channel_clearance [ord::microns_to_dbu 0.2]
+set channel_straps 0
+foreach net {VDD VSS} {
+    set verticals [concat [lmap wire [layer_wires $net $m5] {list $m5_m6_via {*}$wire}] \
+                          [lmap wire [layer_wires $net $m7] {list $m6_m7_via {*}$wire}]]
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach inst $slices {
+        set box [$inst getBBox]
+        set west [expr {[$box xMin] - $reach + $channel_clearance}]
+        set east [expr {[$box xMin] - $channel_clearance}]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getName] ne $net} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach pin_box [$mpin getGeometry] {
+                    if {[$pin_box getTechLayer] ne $m6} {
+                        continue
+                    }
+                    set low [expr {[$box yMin] + [$pin_box yMin]}]
+                    set high [expr {[$box yMin] + [$pin_box yMax]}]
+                    odb::dbSBox_create $swire $m6 $west $low $east $high STRIPE
+                    incr channel_straps
+                    set y [expr {($low + $high) / 2}]
+                    foreach vertical $verticals {
+                        lassign $vertical via x_low y_low x_high y_high
+                        set x [expr {($x_low + $x_high) / 2}]
+                        if {$x_low >= $west && $x_high <= $east && $y_low <= $low && $y_high >= $high} {
+                            odb::dbSBox_create $swire $via $x $y STRIPE
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+puts "grid: $channel_straps M6 straps across the channels"
+
 # drop analysis sources: each bump feeds the M9 straps of its net under its
 # pad, at the height of its centre
 set m9 [[ord::get_db_tech] findLayer M9]
