@@ -19,43 +19,6 @@ set_wire_rc -clock -layer M5
 set max_skew 50
 set max_slew 60
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -apply_ndr none
-
-# bin-state loop clock buffers: the builder hangs the 46 flops of a lane's
-# update or previous state on one BUFx10 beside the gate, and the two of a
-# lane came out on one rail with both gates, the slice's hottest logic at
-# the virus load; each moves to the middle of its own flops and keeps free
-# sites beside it
-set block [ord::get_db_block]
-set loop_buffers {}
-foreach lane {0 1 2 3} {
-    foreach stage {update previous} {
-        set gate [$block findInst u_lane$lane.u_${stage}_gate.u_icg]
-        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-            set buffer [$load getInst]
-            if {![string match BUF* [[$buffer getMaster] getName]]} {
-                continue
-            }
-            set sum_x 0.0
-            set sum_y 0.0
-            set sinks 0
-            foreach sink [[[$buffer findITerm Y] getNet] getITerms] {
-                if {[$sink isInputSignal]} {
-                    set box [[$sink getInst] getBBox]
-                    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-                    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-                    incr sinks
-                }
-            }
-            set box [$buffer getBBox]
-            $buffer setLocation [expr {round($sum_x / $sinks - [$box getDX] / 2.0)}] \
-                [expr {round($sum_y / $sinks - [$box getDY] / 2.0)}]
-            lappend loop_buffers [$buffer getName]
-        }
-    }
-}
-set_placement_padding -instances [get_cells $loop_buffers] -left 20 -right 20
-detailed_placement
-puts "clock: [llength $loop_buffers] loop clock buffers at the middle of their flops"
 estimate_parasitics -placement
 report_clock_spread core_clk $reports/4_1_cts.clock.txt
 report_stage_timing 4_1_cts
