@@ -291,6 +291,12 @@ Hot-spot additions
      - second M5 strap set, half a pitch over
      - ``flow/bin_slice/floorplan.tcl``
      - ``runs/hot_spots.rst``
+   * - slice
+     - none kept in the clock stage; the loop's clock buffers were moved to
+       the middle of their flops, which gained nothing once the rails were
+       halved
+     - ``flow/bin_slice/clock.tcl``
+     - ``runs/hot_spots.rst``
    * - top
      - none kept; M6 straps across the channels were built, measured and
        withdrawn for their global route cost

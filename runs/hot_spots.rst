@@ -36,6 +36,10 @@ counted nothing (5.25 mW in all), and the run was repeated as ``so_top_0b``.
      - slice
      - second M5 strap set (``make slice-final slice-views THREADS=2``)
      - ``-j 2``
+   * - ``so_slice_2``
+     - slice
+     - second M5 strap set and the loop's clock buffers spread (withdrawn)
+     - ``-j 4``
    * - ``so_top_0b``
      - top
      - the last full build, before any fix
@@ -128,7 +132,7 @@ loop buffers' places did not change), so the timing differences come from
 the clock stage's repair and from routing. ``make slice-layout-check`` passed on the rebuilt slice (skew
 41.8 ps SS, kept M6 bands clear).
 
-After the fix the worst slice drop is at clock buffers that drive the
+After the strap fix the worst slice drop is at clock buffers that drive the
 macros' clock pins and at leaf buffers of the main tree
 (``clkbuf_leaf_1_clk`` 1.80 mV VDD, ``clkbuf_leaf_48_clk`` 1.69 mV VSS),
 all within 0.6% (4.6 mV) with room to spare.
@@ -138,6 +142,45 @@ all within 0.6% (4.6 mV) with room to spare.
 
 The VDD maps are ``hot_spots_slice_VDD_before.png`` and
 ``hot_spots_slice_VDD_strap.png``.
+
+Loop clock buffers, withdrawn
+-----------------------------
+
+The clock stage of the slice (``flow/bin_slice/clock.tcl``) was made to move
+each of the eight loop clock buffers, right after the tree is built, to the
+middle of the 46 flops it drives and to keep 20 free sites on each side of
+it. They moved by about 1 um, and the two buffers of lane 1 stood 2.3 um
+apart instead of 1.1 um. The slice with this change was built by make from
+its clock stage on with ``THREADS=2``, its GDS and views with ``THREADS=4``,
+on top of the strap fix.
+
+.. list-table:: Slice with the strap fix, without and with the spread buffers (drop estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Strap fix (``so_slice_1``)
+     - Spread buffers too (``so_slice_2``)
+   * - worst drop VDD / VSS
+     - 1.80 / 1.69 mV
+     - 1.96 / 1.76 mV (``clkbuf_leaf_1_clk``, ``clkbuf_leaf_74_clk``)
+   * - loop clock buffers, worst of VDD and VSS
+     - 0.91 to 1.21 mV
+     - 0.74 to 1.23 mV
+   * - global route, router violations
+     - 1 edge over by 1 track; 0, 0
+     - 1 edge over by 1 track; 0, 0
+   * - setup SS / FF (ps)
+     - +44.1 / +177.9
+     - +48.7 / +184.5
+   * - hold SS / FF (ps)
+     - +33.3 / +11.6
+     - +31.5 / +11.8
+
+Once the rails were halved, the buffers' own drop was no longer set by their
+neighbours, and moving them gained nothing at the worst of them, while the
+rebuilt clock stage left the level's worst 0.16 mV higher elsewhere. The
+change was withdrawn, and the slice's clock stage is as it was.
+``make slice-layout-check`` passed on that slice too (skew 42.0 ps SS).
 
 Top hot spots
 -------------
@@ -250,11 +293,6 @@ channel between the rows is the next spot after the repeater rows (3.6 mV at
 Not run
 -------
 
-* The loop's clock buffers were not spread. A script that moves each of the
-  eight to the middle of its 46 flops and keeps free sites beside it was
-  written for the slice's clock stage, but the grid fix had already brought
-  them from 2.7 mV to 1.2 mV, below the slice's new peak, and there was no
-  time left for its rebuild and run.
 * The slice and the top were not measured together. Each top run counted the
   slices at the power of the last whole slice sign-off, which needs that
   sign-off's GDS, so the top was analysed with the slice as it was before the
