@@ -301,6 +301,7 @@ Not run
 * ``signoff ... --only slack`` was not run. The timing figures are those of
   the flows' own reports.
 * The columns-1-to-3 try stopped at the eco stage, so it got no drop run.
-* ``build/bin_writer`` holds that stopped try and must be rebuilt
-  (``make top-final``), which synthesizes the top again against the rebuilt
-  slice's views.
+* ``build/bin_writer`` holds that stopped try and ``build/bin_slice`` the
+  slice with the withdrawn clock change. ``make slice-final slice-views``
+  rebuilds the slice from its clock stage, and ``make top-final`` then
+  synthesizes the top again against the slice's new views.
