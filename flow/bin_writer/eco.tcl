@@ -15,10 +15,14 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
 # setup repair had sized those drivers down for area, so they are repaired
 # once more on the routed layout.
 set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc cell_masters {} {
+    set masters {}
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+set masters [cell_masters]
 remove_fillers
 global_route -start_incremental
 
@@ -27,27 +31,30 @@ global_route -start_incremental
 # The limit is taken 40 ps lower here: repeaters that passed narrowly missed
 # once the hold buffers ahead of them slowed their inputs (346 and 325 ps
 # against 320).
-set_max_transition 280 [current_design]
-with_output_to_variable findings {report_check_types -max_slew -violators}
-set_max_transition 320 [current_design]
-set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set upsized 0
-foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $findings] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} {
-        continue
+proc upsize_link_repeaters {limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable findings {report_check_types -max_slew -violators}
+    set_max_transition 320 [current_design]
+    set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set upsized 0
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $findings] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} {
+            continue
+        }
+        set driver [[$::block findNet [get_full_name $net]] getFirstOutput]
+        if {$driver eq "NULL" || ![string match link_repeater* [[$driver getInst] getName]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ne [$stronger getName]} {
+            $inst swapMaster $stronger
+            incr upsized
+        }
     }
-    set driver [[$block findNet [get_full_name $net]] getFirstOutput]
-    if {$driver eq "NULL" || ![string match link_repeater* [[$driver getInst] getName]]} {
-        continue
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne [$stronger getName]} {
-        $inst swapMaster $stronger
-        incr upsized
-    }
+    puts "eco: $upsized repeaters upsized"
 }
-puts "eco: $upsized repeaters upsized"
+upsize_link_repeaters 280
 unset_case_analysis [get_ports {scan_en test_mode clk_test}]
 
 # hold on the extracted wires, with scan_en free so that the shift paths
@@ -65,46 +72,66 @@ read_constraints $::env(SDC_FILE)
 detailed_placement
 
 # the wires of every net at a changed or new cell are routed again
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+proc route_changes {masters} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
-}
-puts "eco: $changed cells changed or added"
-global_route -end_incremental
-detailed_route -output_drc $reports/5_3_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    puts "eco: $changed cells changed or added"
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/5_3_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-set filler_cells {}
-foreach vt {L SL R} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    set filler_cells {}
+    foreach vt {L SL R} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend filler_cells ${cell}_ASAP7_75t_$vt
+        }
     }
-}
-filler_placement $filler_cells
-global_connect
-check_placement_legal $reports/5_3_eco.placement.txt
-check_supplies VDD VSS $reports/5_3_eco.grid
-save_stage 5_3_eco
+    filler_placement $filler_cells
+    global_connect
+    check_placement_legal $::reports/5_3_eco.placement.txt
+    check_supplies VDD VSS $::reports/5_3_eco.grid
+    save_stage 5_3_eco
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_3_eco.spef
-foreach corner [lmap scene [sta::scenes] {$scene name}] {
-    read_spef -corner $corner $results/5_3_eco.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::results/5_3_eco.spef
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        read_spef -corner $corner $::results/5_3_eco.spef
+    }
+    with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+    return $electrical
 }
+
+set electrical [route_changes $masters]
+
+# a link that the incremental route led round the congestion left over by
+# global routing can miss the slew limit on its new wire (a far drain link
+# reached 413 ps behind a BUFx4f); its repeater is upsized and the touched
+# nets are routed once more
+if {[string match *VIOLATED* $electrical]} {
+    puts "eco: slew or capacitance misses after routing, a second round"
+    set masters [cell_masters]
+    remove_fillers
+    global_route -start_incremental
+    upsize_link_repeaters 320
+    detailed_placement
+    set electrical [route_changes $masters]
+}
+
 report_stage_timing 5_3_eco
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.electrical.txt
 report_stage_design 5_3_eco
-set channel [open $reports/5_3_eco.electrical.txt]
-set electrical [read $channel]
+set channel [open $reports/5_3_eco.electrical.txt w]
+puts -nonewline $channel $electrical
 close $channel
 if {[string match *VIOLATED* $electrical]} {
     error "eco: slew or capacitance misses remain (see $reports/5_3_eco.electrical.txt)"
