@@ -612,7 +612,10 @@ the virus drop maps. The first top grid is a nearly full M8 and M9 mesh aligned
 to the bumps, because the top's share of the drop cannot be met with a sparse
 one.
 
-Figure: see runs/ (strap and via plan, drop maps before and after each fix).
+The grid as built, layer by layer with its via arrays, is described in
+*Binning list writer: power grid*. The hot spots of the virus drop, the fixes
+and the drop maps before and after each are recorded in *Hot spots of the
+virus drop*.
 
 
 Budgets
@@ -642,7 +645,10 @@ of the loop. The kit's view of the macros is typical-only and gives 218 ps
 from clock to read data, 240 ps with the 10% derate used for the macros, so
 the read stage has about 800 ps of slack for the correction select.
 
-Figure: see runs/ (worst loop path after placement and after routing).
+The loop's worst path, from the registered bin state back to itself, has
+210 ps of slack at SS after placement and 116 ps on the extracted wires of the
+final layout (the slice flow's ``3_place.loop.txt`` and ``6_final.loop.txt``
+of the release build).
 
 Rates and the drain
 ~~~~~~~~~~~~~~~~~~~

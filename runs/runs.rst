@@ -134,3 +134,49 @@ named in the last column give the paths, causes and fixes.
      -
      -
      - ``depth.rst``
+   * - directed reset phase in the ``resets`` run
+     - both
+     - mutant check of each level
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - second M5 strap set in the slice grid
+     - slice
+     - GDS, power and IR groups of sign-off
+     - +44.1 / 0
+     - +11.6
+     - 1 (one edge by one track)
+     - 0
+     - 11,504 die; drop 1.80 mV (0.23%), estimate
+     - ``hot_spots.rst``
+   * - M6 straps across the top's channels (withdrawn)
+     - top
+     - GDS, power and IR groups of sign-off
+     - +36.3 / 0
+     -
+     - 2,215
+     - 0
+     - drop at the repeater rows 3.90 to 2.16 mV, estimate
+     - ``hot_spots.rst``
+   * - loop clock buffers moved to their flops (withdrawn)
+     - slice
+     - GDS, power and IR groups of sign-off
+     - +48.7 / 0
+     - +31.5 (SS)
+     -
+     -
+     - worst drop 1.96 mV, estimate
+     - ``hot_spots.rst``
+   * - first-channel drain repeaters at their collectors' height, pins
+       0.25 um apart, second routed repair round
+     - top
+     - GDS
+     - +33.1 / 0
+     - +11.6
+     - 167 (from 1,529)
+     - 0
+     - 427.2 x 316.4 um die
+     - ``top_global_route.rst``

@@ -163,12 +163,29 @@ so did the ECO round's routing of the cells it changed. Slack in ps, from
      - +247
      - +11.6
 
-The ECO round still stops on one slew miss, at ``link_repeater2144/A``
+The ECO round then stopped on one slew miss, at ``link_repeater2144/A``
 (412.6 ps against 320 ps). Its link changes height by the full 50 um, from
 the repeater west of slice 5 at y 274.9 um to the first channel at
-224.6 um, and its driver stayed a ``BUFx4f``, below the round's threshold for
-the strongest buffer. The final stage, the GDS, the layout check and the
-sign-off runs therefore did not run on this layout.
+224.6 um. Its slew on the routed wires before the round was 112 ps. The
+round's incremental global route left 83 overflows and led the link round
+them, and the new wire missed. The round now checks slew on its own extracted
+wires and, where a link repeater's wire misses, upsizes that repeater and
+routes the touched nets once more (``flow/bin_writer/eco.tcl``). On this
+layout the second round upsized the one repeater, and the stage ended with no
+slew or capacitance miss, setup +33.1 ps at SS and hold +11.6 ps at FF.
+
+Release build
+-------------
+
+In the release build (a clean checkout, the slice with its second M5 strap
+set, ``make handoff THREADS=8``) the same scripts give 271 overflows after
+the repair round (M2 10, M3 151, M4 65, M5 17, M6 3, M7 25), tightest at
+(18.2, 164.2) um with 113% and 0.8% of the die above 100%. They lie in the
+same two places. Detailed routing cleared them, the ECO round needed one
+round (11 repeaters upsized), and the final stage reads setup +51.3 ps at SS
+and hold +9.7 ps at FF on extracted wires. The slice's own global route
+leaves one gcell edge over by one track. The goal of no overflow at the top's
+global route stays open in ``signoff/pending``.
 
 Tries
 -----
