@@ -162,7 +162,7 @@ runs/bin_slice_layout.png: $(SLICE)/6_final.gds scripts/layout_picture.py
 
 runs/bin_slice_drop_%.png: $(BUILD)/signoff/bin_slice/ir/%.voltage.csv scripts/drop_map.py
 	$(KLAYOUT_PYTHON) scripts/drop_map.py --voltages $< --supply 0.77 $(if $(filter VSS,$*),--ground) \
-	    --title "bin_slice $* drop" --out $@
+	    --title "bin_slice $* virus drop (estimate)" --out $@
 
 # equivalence of the placed, scan-stitched netlist with the RTL; the scan
 # outputs are taken off both sides and scan_en is held low. The proof starts

@@ -159,4 +159,4 @@ top-signoff: $(TOP)/reports/signoff.txt
 top-pictures: doc/bin_writer.png runs/bin_writer_drop_VDD.png runs/bin_writer_drop_VSS.png
 runs/bin_writer_drop_%.png: $(BUILD)/signoff/bin_writer/ir/%.voltage.csv scripts/drop_map.py
 	$(KLAYOUT_PYTHON) scripts/drop_map.py --voltages $< --supply 0.77 $(if $(filter VSS,$*),--ground) \
-	    --title "bin_writer $* drop" --out $@
+	    --title "bin_writer $* virus drop (estimate)" --out $@
