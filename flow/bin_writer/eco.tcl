@@ -66,6 +66,25 @@ unset_case_analysis [get_ports {scan_en test_mode clk_test}]
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3
+
+# one delay cell ahead of each slice's scan inputs
+# Flat timing across the hierarchy read hold at the first flop of two slice
+# chains about 4 ps worse than the slice's timing view gives at its scan_in
+# pins (-0.77 ps at FF in shift). These nets carry the shift path alone, with
+# over 3 ns of setup slack.
+foreach slice [get_cells u_slice*] {
+    set slice_inst [$block findInst [get_full_name $slice]]
+    foreach iterm [$slice_inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![string match {scan_in*} $pin_name]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins [$slice_inst getName]/$pin_name] \
+            -location [list [expr {[ord::dbu_to_microns $x] - 2.0}] [ord::dbu_to_microns $y]] \
+            -buffer_name scan_entry -net_name scan_entry_net
+    }
+}
 set_dont_use $delay_cells
 repair_design -slew_margin 20
 read_constraints $::env(SDC_FILE)
