@@ -80,9 +80,14 @@ foreach slice [get_cells u_slice*] {
             continue
         }
         lassign [$iterm getAvgXY] - x y
+        # a link to a far slice stays held; only its last short piece is new
+        set net [$iterm getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins [$slice_inst getName]/$pin_name] \
             -location [list [expr {[ord::dbu_to_microns $x] - 2.0}] [ord::dbu_to_microns $y]] \
             -buffer_name scan_entry -net_name scan_entry_net
+        $net setDoNotTouch $held
     }
 }
 set_dont_use $delay_cells
@@ -135,14 +140,16 @@ set electrical [route_changes $masters]
 
 # a link that the incremental route led round the congestion left over by
 # global routing can miss the slew limit on its new wire (a far drain link
-# reached 413 ps behind a BUFx4f); its repeater is upsized and the touched
-# nets are routed once more
+# reached 413 ps behind a BUFx4f), and so can a net in the strip (326 ps at
+# a collector); link repeaters are upsized, other drivers repaired, and the
+# touched nets routed once more
 if {[string match *VIOLATED* $electrical]} {
     puts "eco: slew or capacitance misses after routing, a second round"
     set masters [cell_masters]
     remove_fillers
     global_route -start_incremental
     upsize_link_repeaters 320
+    repair_design -slew_margin 20
     detailed_placement
     set electrical [route_changes $masters]
 }
