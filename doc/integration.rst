@@ -235,7 +235,12 @@ Power and bumps
 The block has one supply pair, VDD and VSS, with no power domains. It needs the
 package's C4 bumps at a 50 um pitch over its whole area, VDD and VSS
 alternating in both directions. The block's grid ends on M9 under the bumps,
-and M8 and M9 carry only power.
+and M8 and M9 carry only power. The array is centred on the die, 9 columns by
+7 rows from (13.597, 8.220) um, with 32 VDD and 31 VSS bumps. The M9 straps
+come in pairs of both nets that straddle each bump column, so the 16 um pad of
+every bump lies over three 2 um M9 straps of its own net, which the package's
+bump connects to. *Binning list writer: power grid* gives the straps and vias
+of every layer.
 
 The static drop inside the block, from the bumps to every cell, is signed off
 within 3% of the supply at 1.25 times the power-virus power at the fast corner.
