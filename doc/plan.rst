@@ -486,9 +486,9 @@ of cells and about 3 um of slice width.
 
 The frozen RTL synthesizes to 21,195 cells. The outline derived from it is
 85.212 by 135.000 um (11,504 um2), a little smaller than the estimate. After
-layout the slice holds 26,331 placed cells with 4,575 um2 of cell area beside
-1,532 um2 of register files, and its utilization is 55.9%
-(*Slice sign-off of the routed layout*).
+layout the slice holds 26,283 placed cells with 4,558 um2 of cell area beside
+1,532 um2 of register files, and its utilization is 55.8% (*Release
+sign-off*).
 
 The ports and the queue, walker, free list and drain link sit in a band along
 the west edge. The eight macros stand in two columns, each with two lanes (two
@@ -766,7 +766,10 @@ About 200 mW at 0.77 V is 260 mA. A die of about 420 by 305 um carries about 48
 bumps, 24 of them VDD, and each VDD bump feeds about 11 mA. A slice draws about
 22 mW, about 28 mA, through its M6 pins.
 
-Figure: see runs/ (measured power of each level, drop of each level).
+The release runs measured 21.9 mW for a slice in its window, of which 12.4 mW
+is in its macros, and 180.3 mW for the whole block. The drop is 1.80 mV (0.23%)
+in the slice and 5.56 mV (0.72%) at the top, both estimates (*Release sign-off*, and
+*Hot spots of the virus drop* for the maps).
 
 Cell counts
 ~~~~~~~~~~~
@@ -794,25 +797,26 @@ Measured results
 
    * - Figure
      - Target
-     - Result
+     - Result (release runs and checks)
    * - ``beats_per_kcycle`` (``workload``)
      - 990 or more
-     - Figure: see runs/
+     - 995
    * - ``peak_prims_per_kcycle`` (``peak``, lowest phase)
      - 990 or more
-     - Figure: see runs/
+     - 1000
    * - cells of a slice, of the top
      - about 25,000 and 13,000 planned
-     - Figure: see runs/
+     - 21,195 and 11,917 synthesized, 26,283 and 19,336 placed, 229,600 placed
+       in all
    * - setup WNS, both levels, every mode
      - 0 or better
-     - Figure: see runs/
+     - slice +57.5 ps, top +58.7 ps, flat +14.6 ps
    * - skew inside a slice, across the hierarchy
      - 80 ps, 100 ps
-     - Figure: see runs/
+     - 39.3 ps (slice's run), 77.9 ps (flat, SS), 42.1 ps in a slice (flat)
    * - SLVT share
      - 32% at most
-     - Figure: see runs/
+     - 2.8% (slice), 4.1% (top)
    * - IR drop, slice and top
      - 0.6%, 1.8%
-     - Figure: see runs/
+     - 0.23%, 0.72% (estimates)

@@ -7,8 +7,10 @@ extracted (``build/signoff/*/layout/final.v`` and ``parasitics/CORNER.spef``),
 in every mode at SS and FF. Skew is the spread of the rising clock arrivals at
 all registers, over the whole hierarchy and inside each slice. The figures
 below come from ``make checks`` after the passing sign-off runs of both
-levels (``bin_slice_signoff.rst``, ``bin_writer_signoff.rst``); the flat
-timing part takes about 2.5 minutes. Scan shift, four-state reset and memory
+levels of the first full pass (``bin_slice_signoff.rst``,
+``bin_writer_signoff.rst``); the flat timing part takes about 2.5 minutes.
+The figures of release 1.0 are in ``release_signoff.rst``, section Flat
+timing. Scan shift, four-state reset and memory
 BIST passed in the same call on the routed netlists.
 
 .. list-table::

@@ -180,3 +180,22 @@ named in the last column give the paths, causes and fixes.
      - 0
      - 427.2 x 316.4 um die
      - ``top_global_route.rst``
+   * - release checkout, recorded sign-off (d85d4bf)
+     - both
+     - GDS, whole sign-off: PASS at both levels; flat hold -0.77 ps (shift,
+       FF)
+     - +57.5 / 0 (slice); +59.5 / 0 (top)
+     - +10.7; +9.5
+     - 1 edge; 271
+     - 0
+     - 11,504 and 135,181 um2 die
+     - ``release_signoff.rst``
+   * - scan-entry delay cells, release runs (e3c5e42)
+     - both
+     - GDS, release sign-off: PASS at both levels; own checks pass
+     - +57.5 / 0 (slice); +58.7 / 0 (top); flat +14.6
+     - +10.7; +9.5; flat +4.1
+     - 1 edge; 271
+     - 0
+     - 229,600 placed cells in all
+     - ``release_signoff.rst``

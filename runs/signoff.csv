@@ -10,18 +10,18 @@ bin_slice,bench_slice_window_from_ns,149
 bin_slice,bench_slice_window_to_ns,601
 bin_slice,bench_top_window_from_ns,712
 bin_slice,bench_top_window_to_ns,3359
-bin_slice,cell_area_um2,4574.5
+bin_slice,cell_area_um2,4557.52
 bin_slice,core_area_um2,11032.6
 bin_slice,die_area_um2,11503.6
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,6
-bin_slice,hold_slack_ns,0.01063
+bin_slice,hold_slack_ns,0.010654
 bin_slice,period_ns,1.176
-bin_slice,power_mw,21.9072
-bin_slice,setup_slack_ns,0.039547
+bin_slice,power_mw,21.9212
+bin_slice,setup_slack_ns,0.05752
 bin_slice,synth_cells,21195
 bin_slice,timed_endpoints,46968
-bin_slice,wire_length_um,182814
+bin_slice,wire_length_um,183139
 bin_writer,bench_beats_per_kcycle,995
 bin_writer,bench_cycles,4255
 bin_writer,bench_peak_pattern1_prims_per_kcycle,1000
@@ -33,16 +33,16 @@ bin_writer,bench_slice_window_from_ns,149
 bin_writer,bench_slice_window_to_ns,601
 bin_writer,bench_top_window_from_ns,712
 bin_writer,bench_top_window_to_ns,3359
-bin_writer,cell_area_um2,3607.46
+bin_writer,cell_area_um2,3521.36
 bin_writer,core_area_um2,133580
 bin_writer,die_area_um2,135181
 bin_writer,excepted_endpoints,2544
 bin_writer,exceptions,12
-bin_writer,hold_slack_ns,0.009131
+bin_writer,hold_slack_ns,0.009545
 bin_writer,max_delays_ns,7.5
 bin_writer,period_ns,1.176
-bin_writer,power_mw,180.509
-bin_writer,setup_slack_ns,0.042316
-bin_writer,synth_cells,12039
+bin_writer,power_mw,180.327
+bin_writer,setup_slack_ns,0.059538
+bin_writer,synth_cells,11917
 bin_writer,timed_endpoints,38478
-bin_writer,wire_length_um,753304
+bin_writer,wire_length_um,706443
