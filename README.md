@@ -137,9 +137,11 @@ views of each (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
 `build/handoff`. `make signoff` runs the sign-off command on the slice and
 then on the top, one whole run at a time, and then the own checks on the
 routed netlists (`make checks`: scan shift, four-state reset, memory BIST,
-flat timing, and the queue index check on the RTL). Stage targets: `slice-synth` to `slice-final`, `slice-views`,
-`slice-layout-check`, `top-synth` to `top-final`, `top-abstract`,
-`top-layout-check`. build/ holds every generated file, and a stage runs again
+flat timing, and the queue index check on the RTL).
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars. Stage targets:
+`slice-synth` to `slice-final`, `slice-views`, `slice-layout-check`,
+`top-synth` to `top-final`, `top-abstract`, `top-layout-check`. build/ holds every generated file, and a stage runs again
 only when the content of its inputs changes.
 
 The SDC files source the sign-off command's SDC procedures (`/opt/signoff/sdc.tcl`)
