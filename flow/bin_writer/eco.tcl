@@ -92,6 +92,12 @@ foreach slice [get_cells u_slice*] {
 }
 set_dont_use $delay_cells
 repair_design -slew_margin 20
+# The slew repair sizes for slew alone: on the layout whose links climb on
+# M7 it put an INVx1 and a BUFx2 where an INVx3 drove the long wire to
+# axi_wstrb[8] and [9], and setup there fell from +97 to +18 ps. Cells are
+# sized back, with no buffers added or removed, up to the 40 ps that the
+# routed layout held before this round.
+size_for_setup 40
 read_constraints $::env(SDC_FILE)
 detailed_placement
 
@@ -112,16 +118,12 @@ proc route_changes {masters} {
         }
     }
     puts "eco: $changed cells changed or added"
+    hold_links_high
     global_route -end_incremental
+    release_links
     detailed_route -output_drc $::reports/5_3_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-    set filler_cells {}
-    foreach vt {L SL R} {
-        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-            lappend filler_cells ${cell}_ASAP7_75t_$vt
-        }
-    }
-    filler_placement $filler_cells
+    filler_placement [platform_fillers]
     global_connect
     check_placement_legal $::reports/5_3_eco.placement.txt
     check_supplies VDD VSS $::reports/5_3_eco.grid

@@ -16,6 +16,7 @@ set_global_routing_layer_adjustment M5 0.10
 # the links cross the slices on the kept M6 bands and on M7 alone, and
 # those runs are long and straight, so these layers are counted nearly full
 set_global_routing_layer_adjustment M6-M7 0.05
+hold_links_high
 global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before
@@ -37,4 +38,5 @@ global_connect
 global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
+release_links
 save_stage 5_1_grt

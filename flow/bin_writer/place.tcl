@@ -46,10 +46,14 @@ proc add_repeater {column y loads} {
 }
 
 # mean height of the strip's loads in the first placement, within the rows'
-# span and at most 50 um from the pin's height
-# Links that changed height by 100 um or more missed the slew limit at the
-# next repeater by up to 127 ps after routing, with the strongest buffer
-# driving them.
+# span and at most 100 um from the pin's height
+# While the links could take M2 to M5 in the channels, those that changed
+# height by 100 um or more missed the slew limit at the next repeater by up
+# to 127 ps after routing, with the strongest buffer driving them, so the
+# bound was 50 um. Held to M6 and M7 at global route, a link changes height
+# on M7 over the slices. Global route then left 3 overflows with a bound of
+# 50 um, none with 100 um, and 2 unbounded, where the routed repair stopped
+# on slew misses (runs/top_global_route.rst).
 proc load_height {iterms default} {
     set heights {}
     foreach iterm $iterms {
@@ -62,7 +66,7 @@ proc load_height {iterms default} {
         return $default
     }
     set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
-    set y [expr {min(max($y, $default - 50.0), $default + 50.0)}]
+    set y [expr {min(max($y, $default - 100.0), $default + 100.0)}]
     return [expr {min(max($y, $::row_south(0)), $::row_north(1))}]
 }
 

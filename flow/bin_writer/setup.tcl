@@ -42,6 +42,32 @@ proc router_settings {} {
 # M8 and M9 carry only the supply mesh
 set signal_layers M2-M7
 
+# the wires of the links over the slices: the nets between two repeaters,
+# or between a slice pin and a repeater, which placement holds with
+# dont_touch; the router's settings keep them on M6 and M7 at global route
+# (hold_links_high and release_links)
+proc link_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set link 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && ![string match link_repeater* [$inst getName]]} {
+                set link 0
+                break
+            }
+        }
+        if {$link} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+
 # check_setup counts the first stages of the reset synchronizers as
 # unconstrained endpoints, because the reset pins reach them through
 # set_max_delay alone; those two are let through and any other finding stops
