@@ -8,13 +8,7 @@ set_routing_layers -signal $signal_layers -clock M5-M7
 
 # fill ahead of detailed routing: decap cells placed after it can break the
 # spacing to wires that pass beside them
-set filler_cells {}
-foreach vt {L SL R} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend filler_cells ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $filler_cells
+filler_placement [platform_fillers]
 global_connect
 
 # detailed route
