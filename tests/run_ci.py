@@ -77,7 +77,7 @@ def main():
         ("slice-flow", ["make", f"THREADS={jobs}", "ci-flow"], None),
         ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", jobs,
                                 early="build/bin_slice/3_place.def"), partial),
-        ("top-synth", ["make", f"THREADS={jobs}", "top-synth"], None),
+        ("top-synth", ["make", f"THREADS={jobs}", "SLICE_VIEWS=$(TOP)/views", "top-synth"], None),
         ("top-early", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_early", jobs,
                               early="build/bin_writer/1_synth.v"), partial),
     ]

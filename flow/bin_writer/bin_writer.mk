@@ -7,9 +7,14 @@ top_sdc_files = $(wildcard $(dir $(TOP_SDC))*.sdc)
 TOP_PNR_SETTINGS ?= tools/pnr_settings_top.tcl
 top_flow := flow/bin_writer/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_PNR_SETTINGS)
 
-# the slice's views: its own once written, rough ones from its placement
-# until then
-SLICE_VIEWS ?= $(if $(wildcard $(SLICE)/views/bin_slice.lef),$(SLICE)/views,$(TOP)/views)
+# the slice's views: its own routed ones; for an early start of the top
+# before the slice is routed, rough ones from its placement are asked for
+# with SLICE_VIEWS='$(TOP)/views'
+# The choice is made once, on the command line: chosen by whether the
+# slice's views existed when make read this file, a fresh checkout named the
+# rough views in the top's stage hashes while the recipes, run later, read
+# the routed ones, and the next make call rebuilt the top from synthesis.
+SLICE_VIEWS ?= $(SLICE)/views
 slice_view_lef = $(SLICE_VIEWS)/bin_slice.lef
 slice_view_lib = $(SLICE_VIEWS)/bin_slice_SS.lib
 top_env = RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) MACROS= \
