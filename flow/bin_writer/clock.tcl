@@ -291,7 +291,15 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # strip against slices: the earlier side waits, one buffer at a time
+# The strip waits only while one buffer more leaves it no later than the
+# slices. Flat timing across the hierarchy reads the top's port paths against
+# the whole block's mean clock arrival, which the slices' registers set, and
+# its skew from the slices' earliest registers to the strip's latest: a third
+# buffer that put the strip 4.7 ps after the slices (11.6 ps before them
+# with two) ended in 101.3 ps of skew at SS and -8.5 ps of hold at FF at the
+# primitive inputs there.
 set slice_internal [slice_latency $balance_scene]
+set strip_step 0.0
 for {set round 0} {$round < 40} {incr round} {
     set strip [mean [register_arrivals core_clk]]
     set sliced [mean [tap_arrivals $balance_scene $slice_internal]]
@@ -300,8 +308,14 @@ for {set round 0} {$round < 40} {incr round} {
         break
     }
     if {$strip < $sliced} {
+        if {$strip_step > 0.0 && $sliced - $strip < $strip_step} {
+            puts [format "clock: the strip stays %.1f ps before the slices; a buffer adds %.1f ps" \
+                [expr {$sliced - $strip}] $strip_step]
+            break
+        }
         set buffer [delay_loads clock_strip_delay $strip_loads]
         set strip_loads [list [$buffer findITerm A]]
+        set strip_step [expr {[mean [register_arrivals core_clk]] - $strip}]
     } else {
         foreach slice $slices {
             delay_loads clock_slice_delay [list [$slice findITerm clk]]
