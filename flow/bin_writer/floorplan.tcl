@@ -87,7 +87,14 @@ place_pin -pin_name clk_core -layer M6 -location [list 0 $trunk_y] -force_to_die
 # Pins keep a quarter micron apart. At the least spacing the control port's
 # pins, about 110, stood within 7 um of the west edge at the row channel,
 # and their wires crowded the strip's M2 and M4 there.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.25
+# No other pin stands within 8 um of the core clock's entry: the clock's
+# root and the strip's first clock buffers stand there, at the row channel,
+# and with port pins beside them the top's last global-route overflows were
+# single tracks among port wires and clock nets (x 10 to 11 um, y 151 to
+# 159 um).
+set clock_entry_keep 8.0
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.25 \
+    -exclude [format "left:%.2f-%.2f" [expr {$trunk_y - $clock_entry_keep}] [expr {$trunk_y + $clock_entry_keep}]]
 
 source [file join [file dirname [info script]] grid.tcl]
 
