@@ -65,7 +65,10 @@ unset_case_analysis [get_ports {scan_en test_mode clk_test}]
 # the repair's own buffers are sized on estimated wires.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3
+# The margin covers the gap between this stage's extraction and the
+# sign-off's: on the layout with the links on M6 and M7 the sign-off read
+# hold at +0.53 ps at FF where this stage read +7.8 ps with a margin of 3.
+repair_timing -hold -hold_margin 10
 
 # one delay cell ahead of each slice's scan inputs
 # Flat timing across the hierarchy read hold at the first flop of two slice
@@ -145,11 +148,29 @@ set electrical [route_changes $masters]
 # reached 413 ps behind a BUFx4f), and so can a net in the strip (326 ps at
 # a collector); link repeaters are upsized, other drivers repaired, and the
 # touched nets routed once more
-if {[string match *VIOLATED* $electrical]} {
-    puts "eco: slew or capacitance misses after routing, a second round"
+# A hold miss on the new wires gets the same second round: on the layout
+# with the pins kept clear of the clock's entry, ctl_rready to ctl_rvalid
+# ended at -1.37 ps at FF after the first.
+proc hold_missed {} {
+    with_output_to_variable text {report_worst_slack -min -digits 3}
+    if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} {
+        error "eco: no hold slack in: $text"
+    }
+    return [expr {$slack < 0.0}]
+}
+set hold_round [hold_missed]
+if {[string match *VIOLATED* $electrical] || $hold_round} {
+    puts "eco: slew, capacitance or hold misses after routing, a second round"
     set masters [cell_masters]
     remove_fillers
     global_route -start_incremental
+    if {$hold_round} {
+        unset_case_analysis [get_ports {scan_en test_mode clk_test}]
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin 10
+        set_dont_use $delay_cells
+        read_constraints $::env(SDC_FILE)
+    }
     upsize_link_repeaters 320
     repair_design -slew_margin 20
     detailed_placement
