@@ -93,6 +93,45 @@ foreach slice [get_cells u_slice*] {
         $net setDoNotTouch $held
     }
 }
+
+# hold at the ends that the top's input ports and the control clock reach
+# The port budgets count from the mean clock arrival at the registers. Flat
+# timing across the hierarchy takes that mean over the slices' registers as
+# well, which come earlier than the strip's, and it times the trunk with the
+# slices' own clock trees in place of their views. It read hold at
+# prim_valid to u_prim_input.prims[4] and at u_ctl_regs.heap_chunks[14] to
+# u_chunk_alloc.limit[14] 16 to 27 ps below this stage's figure (-6.0 ps
+# in shift mode where this stage read +10.4 ps, and -4.3 ps where it read
+# +22.6 ps, with the core clock at the strip 25.6 ps later at FF than here).
+# Each such end under 40 ps of hold here, with at least 100 ps of setup at
+# SS, gets one delay cell ahead of it.
+proc flat_hold_ends {} {
+    set ends {}
+    set ports [get_ports {prim_* ctl_*}]
+    foreach {from to} [list $ports core_clk $ports ctl_clk [get_clocks ctl_clk] core_clk] {
+        with_output_to_variable text {report_checks -path_delay min -from $from -to [get_clocks $to] \
+            -group_path_count 2000 -endpoint_path_count 1 -format end}
+        foreach {- pin slack} [regexp -all -inline -line {^(\S+/D) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) } $text] {
+            if {$slack < 40.0 && ![dict exists $ends $pin]} {
+                dict set ends $pin $slack
+            }
+        }
+    }
+    return $ends
+}
+set padded 0
+dict for {pin slack} [flat_hold_ends] {
+    with_output_to_variable text {report_checks -path_delay max -to [get_pins $pin] -format end}
+    if {![regexp -line {^\S+ \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) } $text -> setup] || $setup < 100.0} {
+        continue
+    }
+    lassign [[$block findITerm $pin] getAvgXY] - x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name flat_hold -net_name flat_hold_net
+    incr padded
+}
+puts "eco: $padded ends behind the input ports and the control clock padded for flat timing"
 set_dont_use $delay_cells
 repair_design -slew_margin 20
 # The slew repair sizes for slew alone: on the layout whose links climb on
