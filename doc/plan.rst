@@ -538,6 +538,16 @@ tracks and reach each slice's west edge through its channel, with M7 for the
 vertical runs. The first column of a row is crossed by the wires of the three
 far slices.
 
+As built, a repeater stands in each channel that a link passes, at the height
+of its slice pin, except the drain link's repeater in the first channel. That
+one stands at the mean height of the collectors it feeds, at most 100 um from
+the pin, because the collectors of both rows gather around the channel between
+the rows. The top's global route keeps the wires between the repeaters on M6
+and M7 in the channels as well, so that a link changes height on M7 over the
+slices and leaves M2 to M5 of the channels and the strip to the strip's own
+wires. With both, the top's global route ends with no overflow (*Top global
+route*, in runs/).
+
 Outlines as built
 ~~~~~~~~~~~~~~~~~
 
@@ -585,9 +595,12 @@ adds 156 tracks that the two rows share. At the original height of 124 um only
 is the top's main congestion risk.
 
 The core clock enters on the west edge and runs as a trunk along the channel
-between the rows. A tap at each column feeds the ``clk`` pins of the two slices
-of that column. The strip's registers are balanced to the slices' registers
-through the slices' timing views. The skew targets are 80 ps inside a slice
+between the rows. No other pin stands within 8 um of its entry, where its root
+and the strip's first clock buffers stand. A tap at each column feeds the
+``clk`` pins of the two slices of that column. The strip's registers are
+balanced to the slices' registers through the slices' timing views, and are
+clocked no later than the slices, because flat timing reads the top's ports
+against the whole block's mean clock arrival. The skew targets are 80 ps inside a slice
 and 100 ps across the hierarchy, measured flat.
 
 No register sits on the wires between the top and a slice. Each side drives

@@ -199,3 +199,64 @@ named in the last column give the paths, causes and fixes.
      - 0
      - 229,600 placed cells in all
      - ``release_signoff.rst``
+   * - links over the slices on M6 and M7 at global route, first-channel
+       repeaters within 50 um of their pins (scratch run of the stage
+       scripts)
+     - top
+     - routed repair
+     - +48.1 / 0
+     - +15.2
+     - 3 (from 271)
+     - 0
+     - 427.2 x 316.4 um die
+     - ``top_global_route.rst``
+   * - the same within 100 um, sizing after the routed repair's slew round
+       (scratch run of the stage scripts)
+     - top
+     - routed repair
+     - +54.7 / 0
+     - +7.8
+     - 0
+     - 0
+     - 427.2 x 316.4 um die
+     - ``top_global_route.rst``
+   * - clean checkout, recorded sign-off (18dd6f4)
+     - both
+     - GDS, whole sign-off: PASS at both levels; own checks fail in flat
+       timing (skew 101.3 ps at SS, hold -8.51 ps at FF)
+     - +57.5 / 0 (slice); +59.7 / 0 (top)
+     - +10.7; +0.5
+     - 1 edge; 0
+     - 0
+     - 229,839 placed cells in all
+     - ``flat_timing.rst``
+   * - the strip's clock one delay buffer shorter (scratch run, flat timing
+       with the sign-off's parasitics)
+     - top
+     - routed repair, flat timing
+     - flat +25.8
+     - flat +4.1
+     - 3
+     - 
+     - 
+     - ``flat_timing.rst``, ``top_global_route.rst``
+   * - pins 8 um clear of the clock's entry, hold margin 10 ps and a second
+       round (scratch run)
+     - top
+     - routed repair, flat timing
+     - +47.9 / 0; flat +9.2
+     - +10.4; flat -6.0 (shift)
+     - 0
+     - 0
+     - 
+     - ``flat_timing.rst``, ``top_global_route.rst``
+   * - a delay cell at 51 ends behind the input ports and the control clock
+       (scratch run)
+     - top
+     - routed repair, flat timing: all six runs pass
+     - +47.8 / 0; flat +20.9
+     - +10.4; flat +4.1
+     - 0
+     - 0
+     - 
+     - ``flat_timing.rst``

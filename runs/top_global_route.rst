@@ -4,9 +4,10 @@ Top global route
 The top's global route (``flow/bin_writer/global_route.tcl``) routes the
 strip, the channels and the links over the slices before detailed routing.
 On the layout of the second pass it left 1,529 overflows after its repair
-round (1,605 in the first pass), and detailed routing cleared them. The runs
-below bring that figure down by moving the repeaters of the drain links, and
-state what is left.
+round (1,605 in the first pass), and detailed routing cleared them. The
+first fix moved the repeaters of the drain links and left 271 in the release
+build. The second (section "Links on M6 and M7") keeps the links over the
+slices on M6 and M7 at global route and leaves none.
 
 Cause
 -----
@@ -185,7 +186,160 @@ same two places. Detailed routing cleared them, the ECO round needed one
 round (11 repeaters upsized), and the final stage reads setup +51.3 ps at SS
 and hold +9.7 ps at FF on extracted wires. The slice's own global route
 leaves one gcell edge over by one track. The goal of no overflow at the top's
-global route stays open in ``signoff/pending``.
+global route stayed open in ``signoff/pending`` until the second fix.
+
+Links on M6 and M7
+------------------
+
+The 271 overflows of the release layout were read from its congestion
+report and its route guides (``make handoff THREADS=8`` at 27fb8ca gives the
+same layout and the same 271). By place and direction, in tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Direction
+     - Overflow
+   * - first channel, y 160 to 170 um
+     - upright
+     - 130
+   * - strip, y 150 to 170 um
+     - upright
+     - 62
+   * - row channel over the first column (x 40 to 56 um)
+     - along it
+     - 54
+   * - strip, y 155 to 170 um
+     - across
+     - 21
+   * - others
+     -
+     - 4
+
+The guides show what fills these places. Of the 459 nets that crossed the
+line x = 45 um inside the row channel, 441 were links: the wires from the
+second-channel repeaters to the first-channel ones. 260 of them belonged to
+the south row and ended at first-channel repeaters at or north of the row
+channel, since their collectors stand there. Of the 536 nets that crossed
+y = 164 um upright in the first channel, 313 were links: 196 from the
+second channel, 80 from the first-channel repeaters into the strip and 37
+from the first channel eastward. Over the slices a link can use only the
+kept M6 bands and M7. In the channels and the row channel the global route
+let it take M2 to M5 as well, and that was the shorter way for a link that
+changes height near the row channel. So the links climbed where the strip's
+own wires and the first channel's repeaters need the lower layers.
+
+Fix
+~~~
+
+- The wires of the links over the slices (the nets between two repeaters,
+  or between a slice pin and a repeater, which placement already holds with
+  dont_touch; 3,534 of them) are globally routed on M6 and M7 alone, also in
+  the channels (``hold_links_high`` in the router's settings, called from
+  ``flow/bin_writer/global_route.tcl``). They now change height on M7 over
+  the slices, where that layer was 9% used.
+- Detailed routing held to these layers went wrong: 59,305 violations in
+  its first pass, 53,407 left when the router gave up. So the layers are
+  given back before detailed routing (``release_links``), which follows the
+  guides: 7,655 violations in its first pass, then none. The routed repair's
+  incremental global route keeps the links on M6 and M7 the same way.
+- With the links on M6 and M7, 3 overflows were left (M2 1, M5 1, M6 1), one
+  track each. Two were in the strip at y 164 to 169 um, among the wires from
+  the first-channel repeaters to their collectors. The third was in the
+  lowest kept M6 band of slice 4, which three links and the slice's
+  test_mode pin shared. The first-channel repeater may now stand up to
+  100 um from its pin's height instead of 50 um (``flow/bin_writer/place.tcl``),
+  so that more links reach their collectors' height before they enter the
+  strip. That left none. Unbounded, 2 were left, and the routed repair then
+  stopped on slew misses. At 100 um, 229 of the 1,032 links across the
+  first column change height by more than 75 um, and the routed repair
+  upsizes 11 repeaters.
+- The routed repair's slew round (``repair_design``) sized for slew alone.
+  On this layout it put an INVx1 and a BUFx2 where an INVx3 drove the long
+  wire to ``axi_wstrb[8]`` and ``[9]``, and setup there fell from +97 to
+  +18 ps. A setup repair by cell sizes alone now follows it, up to 40 ps
+  (7 cells resized, 6 up and 1 down).
+
+Results
+~~~~~~~
+
+Scratch runs of the stage scripts from the same floorplan, the top's final
+global route after its repair round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Overflow
+     - Global route: setup SS / hold FF (ps)
+     - Routed: setup SS / hold FF (ps)
+     - After the routed repair (ps)
+   * - release layout (links on any layer, bound 50 um)
+     - 271 (M2 10, M3 151, M4 65, M5 17, M6 3, M7 25)
+     - +23.6 / +3.6
+     - +48.4 / +9.7
+     - +51.4 / +9.7
+   * - links on M6 and M7, bound 50 um
+     - 3
+     - +51.8 / -2.5
+     - +43.3 / +1.0
+     - +48.1 / +15.2
+   * - links on M6 and M7, bound 100 um
+     - 0
+     - +44.0 / -3.0
+     - +49.4 / +3.2
+     - +18.2 / +7.8 without the sizing round, +54.7 / +7.8 with it
+   * - links on M6 and M7, unbounded
+     - 2
+     - +10.4 / -1.9
+     - +28.0 / +1.3
+     - stopped on 3 slew misses (up to 357 ps at ``link_repeater513/A``)
+
+The hold misses after global route are at the control port and its
+crossing into the core clock (``ctl_wstrb[0]``, ``heap_base``), which the
+routed repair mends on the extracted wires. Global-route wire length rose
+from 797,542 um to 828,895 um with the links on M6 and M7, and to
+843,199 um with the bound of 100 um. Detailed
+routing of the chosen layout ended with no violation. The global route's own
+estimate still names a tightest area, (33.1, 199.5) um over the west edge of
+slice 4 where the links enter the kept M6 bands beside the slice's pins, at
+133% of what detailed routing can fill, and 1.3% of the die above 100%
+(113% and 0.9% on the release layout).
+
+The strip's clock and the pins at its entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fresh run of that layout failed flat timing (``flat_timing.rst``), and
+the strip's clock now waits for the slices by one delay buffer less. That
+one buffer changed the placement's repairs, and the global route then left
+3 overflows (M2 1, M4 1, M5 1), each one track, at x 10.3 to 11.4 um and
+y 151.6 to 158.5 um. That is where the core clock enters at the row
+channel, with the clock's root and the strip's first clock buffers. The
+nets over those edges were port wires (``ctl_araddr[3]`` to ``[5]``,
+``ctl_rready``, ``ctl_rdata``, ``prim_valid``, ``prim_ready``, ``scan_en``,
+``scan_in[8]``), clock nets and strip wires. Routing the 50 nets through
+those edges once more, incrementally, with the rest in place, left the same
+3. So the 0 of the layout above held only by a narrow margin.
+
+No other pin now stands within 8 um of the core clock's entry
+(``flow/bin_writer/floorplan.tcl``). The global route then ends with no
+overflow, after the first route and after the repair round alike. On that
+scratch build, setup after global route was +13.1 ps at SS with one hold
+miss of 0.4 ps at FF, and the routed repair ended at +47.9 ps setup and
++10.4 ps hold. The repair now works with a hold margin of 10 ps, because
+the sign-off read the top's hold at +0.53 ps where the routed repair had
+read +7.8 ps with a margin of 3. Hold misses left after its routing get a
+second round (``ctl_rready`` to ``ctl_rvalid`` ended at -1.37 ps after the
+first).
+
+Tried and dropped on the same layout: links on M5 to M7 (139 overflows,
+since the climbs came back to M5 in the first channel); links on M4 to M7
+(116 overflows, and detailed routing held to the layers began with 90,594
+violations); M6 and M7 counted with a reserve of 0.15 instead of 0.05 (39
+overflows); 100 rounds of the global route (it stops after three rounds with
+no gain, 3 left); a placement blockage of at most 45% density over the strip
+at y 156 to 174 um (7 overflows).
 
 Tries
 -----
@@ -247,8 +401,8 @@ The slice's own global route (``build/bin_slice/logs/5_route.log``, not run
 again) reports 3 gcell edges over the adjusted capacity by 3 tracks, all
 with free tracks.
 
-Not run
--------
+Not run on the bound tries
+--------------------------
 
 The final stage, the GDS merge, ``make top-layout-check`` and
 ``signoff run signoff/bin_writer.toml --only slack,electrical,clocks`` were
