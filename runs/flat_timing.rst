@@ -109,3 +109,9 @@ A hold margin of 10 ps in the routed repair did not reach them. The routed
 repair now puts one delay cell ahead of each end that the input ports or
 the control clock reach with less than 40 ps of hold in its own timing and
 at least 100 ps of setup at SS (51 ends on that layout).
+
+The clean run at 25f1251 (``closure_signoff.rst``) passed all six runs of
+the check: setup +20.9 ps at SS, hold +4.12 ps at FF (inside slice 3) and
++7.3 ps in shift mode, skew 82.0 ps at SS and 76.5 ps at FF across the
+hierarchy and 42.1 ps inside a slice. The ends behind the input ports and
+the control clock read +8.05 ps or more at FF.

@@ -260,3 +260,12 @@ named in the last column give the paths, causes and fixes.
      - 0
      - 
      - ``flat_timing.rst``
+   * - clean checkout, recorded sign-off (25f1251)
+     - both
+     - GDS, whole sign-off: PASS at both levels; every own check passes
+     - +57.5 / 0 (slice); +48.9 / 0 (top); flat +20.9
+     - +10.7; +10.3; flat +4.1
+     - 1 edge; 0
+     - 0
+     - 229,998 placed cells in all
+     - ``closure_signoff.rst``

@@ -33,16 +33,16 @@ bin_writer,bench_slice_window_from_ns,149
 bin_writer,bench_slice_window_to_ns,601
 bin_writer,bench_top_window_from_ns,712
 bin_writer,bench_top_window_to_ns,3359
-bin_writer,cell_area_um2,3521.36
+bin_writer,cell_area_um2,3708.7
 bin_writer,core_area_um2,133580
 bin_writer,die_area_um2,135181
 bin_writer,excepted_endpoints,2544
 bin_writer,exceptions,12
-bin_writer,hold_slack_ns,0.009545
+bin_writer,hold_slack_ns,0.010314
 bin_writer,max_delays_ns,7.5
 bin_writer,period_ns,1.176
-bin_writer,power_mw,180.327
-bin_writer,setup_slack_ns,0.059538
+bin_writer,power_mw,180.533
+bin_writer,setup_slack_ns,0.048902
 bin_writer,synth_cells,11917
 bin_writer,timed_endpoints,38478
-bin_writer,wire_length_um,706443
+bin_writer,wire_length_um,731480

@@ -333,6 +333,10 @@ read +7.8 ps with a margin of 3. Hold misses left after its routing get a
 second round (``ctl_rready`` to ``ctl_rvalid`` ended at -1.37 ps after the
 first).
 
+The clean run at 25f1251 (``closure_signoff.rst``) gave the same: no
+overflow after the first route and after the repair round, no violation in
+detailed routing, and the sign-off command's routing check passed.
+
 Tried and dropped on the same layout: links on M5 to M7 (139 overflows,
 since the climbs came back to M5 in the first channel); links on M4 to M7
 (116 overflows, and detailed routing held to the layers began with 90,594

@@ -22,69 +22,75 @@ The RTL is frozen at commit 0209f8f. Files under `rtl/` change after it only
 for a cause that a report, a review or a failing test gives, and the commit
 names that cause.
 
-## Release 1.0
+## Release 1.0 and the head
 
 Release 1.0 is commit e3c5e42. Its figures come from the release runs of
 that commit in a clean checkout (`runs/release_signoff.rst`), and
 `doc/release.rst` lists the views, the figures, and what was run and what
 was not.
 
+Since then the top's layout was changed to close its global route (the
+links over the slices on M6 and M7, the pins kept clear of the clock's
+entry) and its flat timing (the strip's clock balance, delay cells at the
+ends behind the input ports and the control clock). The slice is unchanged.
+The head was built and signed off again in a clean checkout
+(`runs/closure_signoff.rst`); it is not a release.
+
 ## Targets and results
 
-Figures name the run that gave them; runs/ holds the records. "Release run"
-is the sign-off command's release run of each level at e3c5e42, and "release
-checks" the own checks on the routed netlists after it. Figures from the
-register-file macros rest on the kit's typical-only view and are estimates.
+Figures name the run that gave them; runs/ holds the records. "Clean run" is
+`make handoff` and then `make signoff SIGNOFF_FLAGS=--record` at commit
+25f1251 in a clean checkout with an empty build folder and 8 threads, and
+"own checks" the `make checks` that `make signoff` ran after the sign-off of
+both levels. Figures from the register-file macros rest on the kit's
+typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +57.5 ps, hold +10.7 ps, all modes, SS and FF | release run, slice |
-| Clock, top | 1.176 ns / 2.352 ns | met: setup +58.7 ps, hold +9.5 ps, all modes, SS and FF; slices by their views | release run, top |
-| Clock, flat across the hierarchy | 1.176 ns | met: setup +14.6 ps SS, hold +4.1 ps FF (func), +6.0 ps FF (shift), all modes | release checks, `make check-flat-timing` |
-| Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench of both release runs |
-| Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench of both release runs |
-| Skew in a slice | 80 ps | 39.3 ps (sign-off); 41.8 ps SS, 24.5 ps FF (flow) | release run, slice; `make slice-layout-check` |
-| Skew across the hierarchy | 100 ps | 77.9 ps SS, 71.3 ps FF; 42.1 ps inside a slice | release checks, `make check-flat-timing` |
-| SLVT share | 32% of cells | 2.8% (slice), 4.1% (top's own cells) | `make slice-layout-check`, `make top-layout-check` of the release build |
-| Slice outline | 11,400 to 11,600 um2, 1.6:1, 52% start | 85.212 x 135.000 um die (11,504 um2), 83.052 x 132.840 um core, 1.600:1, 55.8% final | release run, slice (goals) |
-| Die | at most 135,500 um2 | 427.194 x 316.440 um (135,181 um2), slices in 11.99 um channels | release run, top (goals) |
+| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +57.5 ps, hold +10.7 ps, all modes, SS and FF | clean run, slice |
+| Clock, top | 1.176 ns / 2.352 ns | met: setup +48.9 ps, hold +10.3 ps, all modes, SS and FF; slices by their views | clean run, top |
+| Clock, flat across the hierarchy | 1.176 ns | met: setup +20.9 ps SS, hold +4.1 ps FF (func), +7.3 ps FF (shift), all modes | own checks, `make check-flat-timing` |
+| Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench of both levels' clean runs |
+| Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench of both levels' clean runs |
+| Skew in a slice | 80 ps | 39.3 ps (sign-off); SS 41.8 ps, FF 24.5 ps (flow) | clean run, slice; `make slice-layout-check` |
+| Skew across the hierarchy | 100 ps | 82.0 ps SS, 76.5 ps FF; 42.1 ps inside a slice | own checks, `make check-flat-timing` |
+| SLVT share | 32% of cells | 2.8% (slice), 7.5% (top's own cells) | `make slice-layout-check`, `make top-layout-check` of the clean run |
+| Slice outline | 11,400 to 11,600 um2, 1.6:1, 52% start | 85.212 x 135.000 um die (11,504 um2), 83.052 x 132.840 um core, 1.600:1, 55.8% final | clean run, slice (goals) |
+| Die | at most 135,500 um2 | 427.194 x 316.440 um (135,181 um2), slices in 11.99 um channels | clean run, top (goals) |
 | Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the 22 kept bands | `make slice-layout-check` |
 | Top layers | signals to M7, M8 and M9 power only | M2 to M7 | `make top-layout-check` |
-| Global route | no overflow | slice: 1 gcell edge over by 1 track; top: 271 overflows, cleared by detailed route (open) | release build, `runs/top_global_route.rst` |
-| IR drop, slice | 0.6% at the virus power | 0.234% (1.80 mV), estimate | release run, slice |
-| IR drop, top | 1.8% | 0.723% (5.56 mV) VSS, 0.565% (4.35 mV) VDD at 180.3 mW, bumps at 50 um, estimate | release run, top |
-| Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.3 mW, estimate | release runs |
-| Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.4% | release runs |
-| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 28 of 30, 18 of 20 control | release runs, `runs/mutants.rst` |
-| Scan | 34 chains, shift through each | 34 chains pass on the routed netlists (4 x 1,820/1,821 flops a slice, 2 top chains) | release checks, `make check-scan` |
-| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), RTL and routed netlists | release checks, `make check-reset` |
-| Memory BIST on netlists | clean pass, a stuck bit in each kind of macro found | pass on both routed netlists (bin-state and group-buffer macro) | release checks, `make check-bist` |
-| Queue index | read pointer below the depth in every bench run | 12 of 12 runs pass | release checks, `make check-queue-index` |
-| Cells | about 25,000 a slice, 13,000 top, about 213,000 placed in all | 21,195 slice (26,283 placed), 11,917 top (19,336 placed); 229,600 placed in all (8 x 26,283 + 19,336), 8% over the estimate | release runs |
+| Global route | no overflow | top: none (271 at release 1.0); slice: 1 gcell edge over by 1 track, cleared by detailed route (open) | clean run's flow logs, `runs/top_global_route.rst` |
+| IR drop, slice | 0.6% at the virus power | 0.234% (1.80 mV), estimate | clean run, slice |
+| IR drop, top | 1.8% | 0.723% (5.57 mV) VSS, 0.565% (4.35 mV) VDD at 180.5 mW, bumps at 50 um, estimate | clean run, top |
+| Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.5 mW, estimate | clean runs |
+| Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.4% | clean runs |
+| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 28 of 30, 18 of 20 control | clean runs, `runs/mutants.rst` |
+| Scan | 34 chains, shift through each | 34 chains pass on the routed netlists (4 x 1,820/1,821 flops a slice, 2 top chains of 2,958) | own checks, `make check-scan` |
+| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), RTL and routed netlists | own checks, `make check-reset` |
+| Memory BIST on netlists | clean pass, a stuck bit in each kind of macro found | pass on both routed netlists (clean, and a stuck bit in a bin-state and in a group-buffer macro) | own checks, `make check-bist` |
+| Queue index | read pointer below the depth in every bench run | 12 of 12 runs pass | own checks, `make check-queue-index` |
+| Cells | about 25,000 a slice, 13,000 top, about 213,000 placed in all | 21,195 slice (26,283 placed), 11,917 top (19,734 placed); 229,998 placed in all (8 x 26,283 + 19,734), 8% over the estimate | clean runs |
 
 The own checks were each run once on a deliberately faulty input and failed
 there (`runs/own_checks.rst`).
 
 ## Status
 
-Release 1.0 is signed off at both levels. In a clean checkout with an empty
-build folder, `make handoff` built both levels and `make signoff` gave
-SIGNOFF PASS for the slice (28 checks) and the top (29 checks), whose figures
-`runs/signoff.csv` holds. The own checks that followed failed in flat timing
-alone, with hold at -0.77 ps at FF in shift mode at the first scan flops of
-two slice chains. The top's routed repair now puts a delay cell ahead of each
-slice scan input, and the top was rebuilt from that stage in the same
-checkout. The release runs of the sign-off command then gave SIGNOFF PASS
-for the slice (29 checks) and the top (30 checks, record included), and every
-own check passed on the routed netlists. A fresh `make signoff` after the fix
-was not run. `runs/release_signoff.rst` has the runs and the report excerpts.
+The head (25f1251) is signed off at both levels. In a clean checkout with an
+empty build folder, `make handoff` built both levels and `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for the slice (28 checks) and the
+top (29 checks), with the outline goals, and then passed every own check on
+the routed netlists: scan shift, four-state reset, memory BIST, flat timing
+in all six mode and corner runs, and the queue index. `runs/signoff.csv`
+holds that run's figures, and `runs/closure_signoff.rst` its excerpts. The
+top's global route ends with no overflow. Release 1.0 (e3c5e42) is the last
+release; the head has had no release run.
 
 Open, as `signoff/pending` lists:
 
-- The top's global route leaves 271 overflows (from 1,529 before the drain
-  repeaters were moved), which detailed routing clears; the goal is none
-  (`runs/top_global_route.rst`). The slice's global route leaves one gcell
-  edge over by one track.
+- The slice's global route leaves one gcell edge over by one track (M6, over
+  the lane 1 bin-state macro's east edge), which detailed routing clears;
+  the goal is none.
 - The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
   rotating pattern falls to 902 and 960 at depths 4 and 8, because the north
   slices' walkers hold for up to 19 cycles while their staging slots drain
@@ -98,12 +104,17 @@ and the Limits section of `doc/interface.rst`); power, IR drop and macro
 timing rest on the kit's typical-only register-file views; DRC ran on a
 sample of windows (36 of 126 in the slice, 276 of 1,376 at the top); the
 slice's equivalence proof starts from a four-cycle reset
-(`runs/equivalence.rst`); flat hold is +4.1 ps at FF; flat setup is +14.6 ps
-at SS, below either level's own; the surviving mutants (slice 14, 15, 27, 31,
-96, 102; top 10, 24, 93, 104) are argued invisible at the ports from the RTL,
-not proved (`runs/mutants.rst`); the bench may list at most 12 runs, so the
-new reset stimulus went into the `resets` run, and its window for top mutant
-20 depends on the slices' timing.
+(`runs/equivalence.rst`); flat hold is +4.1 ps at FF (inside slice 3);
+the top's own flow reads the strip's clock about 25 ps earlier at FF than
+flat timing with the sign-off's parasitics does, which the routed repair
+covers with delay cells at 51 ends, not by a matched model
+(`runs/flat_timing.rst`); the top's global route ended with no overflow
+here, but one delay buffer more or less in the strip's clock tree left 3
+single-track overflows (`runs/top_global_route.rst`); the surviving mutants
+(slice 14, 15, 27, 31, 96, 102; top 10, 24, 93, 104) are argued invisible at
+the ports from the RTL, not proved (`runs/mutants.rst`); the bench may list
+at most 12 runs, so the new reset stimulus went into the `resets` run, and
+its window for top mutant 20 depends on the slices' timing.
 
 ## Layout of the repository
 
@@ -142,7 +153,9 @@ flat timing, and the queue index check on the RTL).
 `SIGNOFF_FLAGS=--release` applies the release bars. Stage targets:
 `slice-synth` to `slice-final`, `slice-views`, `slice-layout-check`,
 `top-synth` to `top-final`, `top-abstract`, `top-layout-check`. build/ holds every generated file, and a stage runs again
-only when the content of its inputs changes.
+only when the content of its inputs changes. The top's stages read the
+slice's routed views; `SLICE_VIEWS='$(TOP)/views'` asks for rough views
+from the slice's placement instead, for an early start.
 
 The SDC files source the sign-off command's SDC procedures (`/opt/signoff/sdc.tcl`)
 for the port budgets, so that command must be installed where the
