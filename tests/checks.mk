@@ -112,3 +112,43 @@ check-flat-timing-estimate: $(slice_macro_libs)
 	    FLAT_SDC=$(TOP_SDC) FLAT_SPEF=$(flat_estimate)/bin_writer.spef \
 	    $(PNR) scripts/flat_timing.tcl > $(flat_estimate)/estimate_top.log 2>&1
 	@$(call flat_runs,$(flat_estimate),$(FLAT_TOP_DB:.odb=.v),$(FLAT_SLICE_DB:.odb=.v),$(flat_estimate)/bin_writer.spef,$(flat_estimate)/bin_slice.spef,estimate,$(FLAT_ESTIMATE_CLOCKS))
+
+# rotation over several rows at slice level: every case of tests/cases/rotation in its own
+# run, the lists checked by the testbench and each rate against the goal here; a patched
+# copy of the RTL folder can stand in through RATE_RTL_DIR
+RATE ?= $(BUILD)/slice_rate
+RATE_RTL_DIR ?= rtl
+RATE_THREADS ?= 2
+RATE_TIMEOUT ?= 300
+RATE_GOAL := 990
+rate_cases := tests/cases/rotation/cases.svh
+rate_sources = $(cell_models) $(sort $(wildcard $(RATE_RTL_DIR)/models/*.v)) $(RATE_RTL_DIR)/common/clock_gate.sv \
+	$(sort $(wildcard $(RATE_RTL_DIR)/slice/*.sv)) tb/slice_rate_tb.sv
+
+.PHONY: check-slice-rate
+check-slice-rate: $(cell_models)
+	mkdir -p $(RATE)
+	printf '%s\n' $(abspath $(rate_sources)) > $(RATE)/sources.f
+	@status=0; \
+	for name in $$(sed -n 's/^ *"\([a-z0-9_]*\)": return .*/\1/p' $(rate_cases)); do \
+	    log=$(RATE)/$$name.log; \
+	    code=0; \
+	    timeout $(RATE_TIMEOUT) $(SIM) $(call SIM_THREADS,$(RATE_THREADS)) -I . -f $(RATE)/sources.f \
+	        --top slice_rate_tb +case=$$name > $$log 2>&1 || code=$$?; \
+	    figure=$$(sed -n 's/^FIGURE rotation_prims_per_kcycle \([0-9]*\)$$/\1/p' $$log); \
+	    if [ $$code -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|ERROR|[Aa]ssertion failed' $$log; then \
+	        echo "$$name: FAIL, exit $$code, see $$log"; \
+	        grep -E 'ERROR|[Aa]ssertion' $$log | head -n 3 || true; \
+	        status=1; \
+	    elif [ -z "$$figure" ]; then \
+	        echo "$$name: FAIL, no figure, see $$log"; \
+	        status=1; \
+	    elif [ $$figure -lt $(RATE_GOAL) ]; then \
+	        echo "$$name: FIGURE rotation_prims_per_kcycle $$figure, below $(RATE_GOAL)"; \
+	        status=1; \
+	    else \
+	        echo "$$name: FIGURE rotation_prims_per_kcycle $$figure"; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "slice rate: PASS"; else echo "slice rate: FAIL"; fi; \
+	exit $$status
