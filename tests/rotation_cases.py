@@ -30,6 +30,8 @@ CASES = [
     # in every lane, or in lane 0 alone
     ("lanes_in_step", [0], [0, 2, 4, 6], 13),
     ("lane0_in_step", [0], [0, 2, 4, 6], 1),
+    # the same bins in every cycle, through the lanes' forwarding, with no rotation
+    ("repeated", [0], [0], 13),
 ]
 
 
