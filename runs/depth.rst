@@ -279,7 +279,11 @@ below 990.
 Every run passed its list check. The seven runs, each of which builds the
 bench, took 5 s together. Built by Verilator with ``--binary --timing
 --assert``, the bench gives the same seven figures, after a build of 28 s
-and runs of 0.3 s together.
+and runs of 0.3 s together. In a scratch copy whose ``signoff/bin_slice.toml``
+listed the bench as an ``[[extra_bench]]`` with the seven cases, the
+sign-off's coverage check (``--only coverage``) ran all seven to ``BENCH
+PASS`` with the same figures. The repository's configuration does not list
+it.
 
 A monitor bound into the lanes of a scratch build counted the cycles in which
 a lane's possible completions exceeded its free staging slots. The excess is
