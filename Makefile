@@ -197,11 +197,17 @@ ci-flow: slice-place slice-equiv slice-check
 
 include flow/bin_writer/bin_writer.mk
 include tests/checks.mk
+include flow/bin_slice/functional_eco.mk
 
-# sign-off of both levels, one whole run at a time, then the project's own
-# checks on the routed netlists and the sign-off's parasitics
-.PHONY: signoff
-signoff: slice-signoff top-signoff
+# sign-off of the frozen slice, of the slice after its functional ECO and of
+# the top with that slice, one whole run at a time, then the project's own
+# checks on the edited netlists and the sign-off's parasitics
+.PHONY: signoff signoff-frozen
+signoff: slice-signoff eco-signoff eco-top-signoff
+	$(MAKE) eco-checks
+
+# the same for the frozen design alone, as released in 1.0
+signoff-frozen: slice-signoff top-signoff
 	$(MAKE) checks CHECK_SLICE_NETLIST=$(SLICE)/6_final.v CHECK_TOP_NETLIST=$(TOP)/6_final.v
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF,
