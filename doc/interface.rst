@@ -524,10 +524,12 @@ rotate over several rows of one slice fall below that, because several bins
 of a lane reach the ends of their groups within a few cycles of each other.
 The lane then holds the walker while the bins that can complete outnumber
 its free staging slots (three a lane), and the slots free only as each
-group is copied from the group buffer and sent on the drain link. A
-slice-level run with five x offsets over three rows gives 901 to 919
-primitives per 1,000 cycles at depth 12, depending on the offsets (``runs/depth.rst``,
-Rotation over several rows at slice level). More drain credits hardly change
-this figure. The rotating ``peak`` pattern also needs the shipping
+group is copied from the group buffer and sent on the drain link. The hold
+counts a request in the write stage that is alone in its bin by its own
+completion, and counts a slot as free in the cycle of its second flit. The
+slice-level rotation cases (``make check-slice-rate``) give 808 to 951
+primitives per 1,000 cycles with release 1.1, and 777 to 921 with release
+1.0 (``runs/depth.rst``, Rotation over several rows at slice level). More
+drain credits hardly change these figures; more staging slots would. The rotating ``peak`` pattern also needs the shipping
 ``PRIM_QUEUE_DEPTH`` of 12, and gives 902 at depth 4 and 960 at depth 8
 (``tests/depth_sweep.py``).

@@ -269,8 +269,11 @@ can at most be needed to complete its group: half the halfwords left in the
 group, rounded up, counting up to halfword 254 in the last group of a chunk.
 An append adds at most two halfwords, and a hand-off with a pad completes the
 group by itself, so a bin with ``c`` requests in the set can complete at most
-one group among them, and only if its distance is ``c`` or less. The lane
-holds when:
+one group among them, and only if its distance is ``c`` or less. A request
+in the write stage whose bin has no other request in the set is counted
+exactly instead: its completion is known there (``write_complete``). A slot
+that sends its second flit in this cycle counts as free, because a completion
+in the same cycle can take it. The lane holds when:
 
 * the bins that can complete among the set outnumber the lane's free staging
   slots (a flush marker counts as a completion);
@@ -344,12 +347,26 @@ gain only 1 to 6 primitives per 1,000, so the link's credit loop is not the
 main limit. Those patterns are not part of the ``peak`` run, and they stand as
 a weakness in *Binning list writer: ports and registers*, section Limits.
 
+Release 1.1 changes the slice by a functional ECO (``eco/``) that counts the
+write stage exactly, frees a slot in the cycle of its second flit and starts
+the first flit as word 3 lands. The slice-level rotation cases then give 808
+to 951 primitives per 1,000 cycles, against 777 to 921 before (*Primitive
+queue depth*, section Rotation over several rows at slice level). The cause
+that remains is storage. A lane's bursts of completions need up to six slots,
+and each copy takes four reads on the lane's one read port. With eight slots
+a lane the four rotations gave 999 and 1000 in a scratch simulation. An ECO
+of the routed slice cannot add slots: a fourth slot in every lane is about
+1,160 registers (256 data bits and the slot's state, four times), 16% of the
+slice's 7,282, with their clock gates, scan and place beside the macros.
+
 Drain link
 ~~~~~~~~~~
 
 ``group_drain`` picks, round-robin, a lane whose oldest slot holds a complete
 copy and sends the group as two flits in successive cycles, halfwords 0 to 7
-with ``dr_last`` low and halfwords 8 to 15 with ``dr_last`` high. Each flit
+with ``dr_last`` low and halfwords 8 to 15 with ``dr_last`` high. A slot also
+counts as complete when words 0 to 2 have landed and word 3 lands in this
+cycle, since the second flit reads word 3 one cycle later. Each flit
 carries the group address ``{chunk, group}`` and its halfword mask. The link
 sends only while it has a credit. The top grants two group slots after its
 reset and returns a credit when a beat leaves a slot for the AXI4 port.
