@@ -48,7 +48,7 @@ remove_fillers
 global_route -start_incremental
 take_netlist $::env(ECO_NETLIST)
 set placed [place_changed $block $frozen]
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/6_eco_edit.congestion.rpt
 puts "eco: $placed cells placed with the others locked"
 
 # routing of the changed nets, then timing on extracted wires
@@ -78,7 +78,7 @@ if {$hold_worst < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
 place_changed $block $frozen
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/6_eco_repair.congestion.rpt
 filler_placement [platform_fillers]
 global_connect
 detailed_route -output_drc $reports/6_eco_repair.drc.rpt -droute_end_iter 64 -verbose 1
