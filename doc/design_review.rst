@@ -197,3 +197,38 @@ sign-off runs by level and check.
        completing write has landed. A word that a later write is about to
        overwrite is read in the same cycle and gets the old word.
      - ``span``, ``forward``, assertion ``copied_before_write`` in the slice
+
+Review of the slot-accounting ECO
+---------------------------------
+
+The functional ECO of release 1.1 (``eco/slot_accounting.patch``) was
+reviewed against the specification and the patch alone, before its sign-off.
+Five cases were worked through the patched RTL cycle by cycle and then
+simulated: a bin completing a group while the same bin has further requests
+in flight, a flush marker with every slot taken, a chunk hand-off with no
+spare chunk, a core reset in the middle of a slot's copy from the group
+buffer, and the bin-state loop's one-cycle forwarding with the new rule in
+the same cycle. The early first flit was also checked against urgent reads of
+word 3, the write buffer and groups ended by a marker in word 3. Every case
+held. The simulations ran the top's bench and 12 more random streams, and a
+slice-level stress bench with aimed core resets, throttled chunks and drain
+stalls (1,470 runs, 4,426 frames, no list error, assertion or hang); mutants
+of the new accounting were caught there.
+
+One finding changed the patch. The draft relaxed the ``slot_room``
+assertion to allow a completion in the cycle in which the full ring frees a
+slot. That cannot happen: a request completing in cycle T was admitted in
+T-4 against the slots free then, plus one leaving, and the completions of
+the older requests in the set keep ``slot_count`` at 2 or less at every
+completion. The stress runs saw none. The assertion keeps its original
+strength, and the comment on the free count says why a leaving slot counts.
+Two other findings need no change: a flush marker alone in the write stage
+now counts 1 where it counted by its distance, which is harmless because
+markers never overlap appends, and a completing hand-off in the write stage
+is still counted against the spare chunks, although its spare is already
+taken.
+
+Not checked by the review: synthesis, timing, equivalence, gate-level
+simulation and scan of the ECO (those are in ``runs/eco.rst``), a proof of
+the new rule, two staging slots, other queue depths, and ``fl_starve``
+raised outside a flush.

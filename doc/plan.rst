@@ -272,8 +272,8 @@ group by itself, so a bin with ``c`` requests in the set can complete at most
 one group among them, and only if its distance is ``c`` or less. A request
 in the write stage whose bin has no other request in the set is counted
 exactly instead: its completion is known there (``write_complete``). A slot
-that sends its second flit in this cycle counts as free, because a completion
-in the same cycle can take it. The lane holds when:
+that sends its second flit in this cycle counts as free, because it is free
+before any request issued now can complete. The lane holds when:
 
 * the bins that can complete among the set outnumber the lane's free staging
   slots (a flush marker counts as a completion);

@@ -16,17 +16,18 @@
        members = members + 3'(member_valid[j]);
 --- a/rtl/slice/group_drain.sv
 +++ b/rtl/slice/group_drain.sv
-@@ -199,7 +199,8 @@
+@@ -199,7 +199,9 @@
        end
      end
  
 -    assign free_slots[l] = 2'(SLOTS) - slot_count[l];
-+    // a slot that sends its second flit is free for a completion in the same cycle
++    // a slot that sends its second flit in this cycle is free before any request
++    // issued now can complete
 +    assign free_slots[l] = 2'(SLOTS) - slot_count[l] + 2'(second && send_lane == 2'(l));
    end
  
    // oldest slot of each lane
-@@ -215,7 +216,10 @@
+@@ -215,7 +217,10 @@
        head_word[l] = '0;
        for (int s = 0; s < SLOTS; s++) begin
          if (head_pointer[l] == SLOT_BITS'(s)) begin
@@ -38,12 +39,3 @@
            head_group[l] = slot_group[l][s];
            head_end[l] = slot_end[l][s];
            head_word[l] = slot_word[l][s];
-@@ -320,7 +324,7 @@
-   // word that is neither copied nor read in that cycle, and a late write of the slot's
-   // own group never meets or follows the read of its word
-   for (genvar l = 0; l < 4; l++) begin : g_check
--    slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(complete_valid[l] && slot_count[l] == 2'(SLOTS)));
-+    slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(complete_valid[l] && slot_count[l] == 2'(SLOTS) && !slot_free[l]));
- 
-     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-       logic  same_word;
