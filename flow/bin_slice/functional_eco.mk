@@ -124,6 +124,18 @@ $(TOP_ECO)/6_final.gds: $(TOP)/6_final.def $(ECO)/6_final.gds $(ECO)/views/bin_s
 	    -rd "gds=$(abspath $(eco_top_gds_libraries))" -rd "empty=fakeregfile_*" 2>&1 | tee $(TOP_ECO)/logs/6_final_gds.log
 	mv $@.new $@
 
+# the top's abstract and timing views with the edited slice's views, one
+# corner a session
+$(TOP_ECO)/abstract/bin_writer.lef $(TOP_ECO)/abstract/bin_writer_SS.lib $(TOP_ECO)/abstract/bin_writer_TT.lib $(TOP_ECO)/abstract/bin_writer_FF.lib &: \
+	    $(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO)/views/bin_slice.lef $(ECO)/views/bin_slice_SS.lib \
+	    flow/bin_writer/views.tcl $(top_sdc_files)
+	mkdir -p $(TOP_ECO)/logs
+	for corner in SS TT FF; do \
+	    $(top_env) SLICE_LEF=$(ECO)/views/bin_slice.lef SLICE_LIB=$(ECO)/views/bin_slice_SS.lib \
+	    CORNERS=$$corner VIEWS_DIR=$(TOP_ECO)/abstract $(PNR) flow/bin_writer/views.tcl \
+	    2>&1 | tee $(TOP_ECO)/logs/7_views_$$corner.log; \
+	done
+
 .PHONY: eco-top-bumps-check
 eco-top-bumps-check: $(TOP)/2_floorplan.bumps.toml
 	tclsh flow/bin_writer/bump_sources.tcl $(TOP)/2_floorplan.bumps.toml signoff/bin_writer_eco.toml check
