@@ -22,8 +22,8 @@ PARAMETER = re.compile(r"(\bparameter\s+(?:int\s+)?PRIM_QUEUE_DEPTH\s*=\s*)(\d+)
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_[RLS]\w*)\b")
 
 
-def sources():
-    design = json.loads((ROOT / "designs/bin_writer.json").read_text())
+def sources(design_file):
+    design = json.loads((ROOT / design_file).read_text())
     config = tomllib.loads((ROOT / "signoff/bin_writer.toml").read_text())
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
     return design, [ROOT / name for name in design["files"]], [ROOT / name for name in models]
@@ -47,9 +47,12 @@ def kit_models(files):
     return sorted(found)
 
 
-def build(depth, folder, threads):
-    design, files, models = sources()
-    slice_file = ROOT / "rtl/slice/bin_slice.sv"
+def build(depth, folder, threads, design_file):
+    design, files, models = sources(design_file)
+    slice_files = [path for path in files if path.name == "bin_slice.sv"]
+    if len(slice_files) != 1:
+        sys.exit(f"{design_file} names bin_slice.sv {len(slice_files)} times")
+    slice_file = slice_files[0]
     text = slice_file.read_text()
     if len(PARAMETER.findall(text)) != 1:
         sys.exit(f"{slice_file.relative_to(ROOT)} does not declare PRIM_QUEUE_DEPTH with a default exactly once")
@@ -95,13 +98,15 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build/depth_sweep", help="folder for the copies and builds")
     parser.add_argument("--threads", type=int, default=3, help="threads of each build")
     parser.add_argument("--depths", type=int, nargs="*", default=list(DEPTHS))
+    parser.add_argument("--design", default="designs/bin_writer.json",
+                        help="design whose RTL is swept, such as designs/bin_writer_eco.json for the patched slice")
     arguments = parser.parse_args()
 
     figures = {}
     for depth in arguments.depths:
         folder = arguments.build / f"depth{depth}"
         started = time.time()
-        program = build(depth, folder, arguments.threads)
+        program = build(depth, folder, arguments.threads, arguments.design)
         figures[depth] = run(depth, program, folder)
         shown = "failed" if figures[depth] is None else figures[depth]
         print(f"depth {depth:2}: peak_prims_per_kcycle {shown} ({time.time() - started:.0f} s)", flush=True)

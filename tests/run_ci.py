@@ -68,6 +68,9 @@ def main():
                                 only="lock,design,bench"), partial),
         ("slice-sources", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_sources", jobs,
                                   only="lock,design"), partial),
+        ("eco-rtl", ["make", f"THREADS={jobs}", "eco-rtl"], None),
+        ("eco-sources", signoff("signoff/bin_slice_eco.toml", "build/signoff/ci_eco_sources", jobs,
+                                only="lock,design,bench"), partial),
     ]
     if not args.skip_mutants:
         steps.append(("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", jobs,
