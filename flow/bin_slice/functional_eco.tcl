@@ -77,6 +77,26 @@ if {![regexp {worst slack min (-?[0-9.]+)} $hold_text -> hold_worst]} {
 if {$hold_worst < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
+# scan inputs that the edit left nearer their hold limit than the frozen
+# slice's worst end (11.6 ps at FF here) get one delay cell each: the first
+# edit left u_lane3.write_word[0]/SI at 8.7 ps, 7.5 ps at sign-off, and flat
+# timing reads hold inside a slice 4 to 6 ps lower than the slice alone
+set delay_cell HB1xp67_ASAP7_75t_R
+set scan_hold_margin 11.0
+unset_dont_use $delay_cell
+with_output_to_variable text {report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -format end -slack_max $scan_hold_margin}
+set padded 0
+foreach {- pin slack} [regexp -all -inline -line {^(\S+/SI) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) } $text] {
+    lassign [[$block findITerm $pin] getAvgXY] - x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scan_hold -net_name scan_hold_net
+    incr padded
+}
+set_dont_use $delay_cell
+puts "eco: $padded scan inputs padded for hold"
+
 place_changed $block $frozen
 global_route -end_incremental -congestion_report_file $reports/6_eco_repair.congestion.rpt
 filler_placement [platform_fillers]
