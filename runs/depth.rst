@@ -73,6 +73,37 @@ The script ends with ``FAIL: depths [4, 8] below 990 primitives per 1000
 cycles``. The shipping depth of 12 meets the goal, so the default stays at
 12, and depths 4 and 8 are not usable at the peak.
 
+The sweep was repeated on the slice of release 1.1, whose slot-accounting ECO
+frees staging slots sooner (*Functional ECO of the slice*), with the patched
+copy of the RTL that ``make eco-rtl`` writes:
+
+.. code-block:: sh
+
+   python3 tests/depth_sweep.py --threads 2 --build $WORK/sweep_eco --design designs/bin_writer_eco.json
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Rotating, release 1.0
+     - Rotating, release 1.1
+     - Run time
+   * - 4
+     - 902
+     - 916
+     - 348 s
+   * - 8
+     - 960
+     - 975
+     - 514 s
+   * - 12
+     - 1000
+     - 1000
+     - 511 s
+
+It ends with the same ``FAIL: depths [4, 8]``. The repeated and alternating
+phases gave 1000 at every depth, as before (``peak.log`` of each depth).
+
 Where the queue fills
 ~~~~~~~~~~~~~~~~~~~~~
 
