@@ -181,6 +181,26 @@ $(SLICE)/4_equiv.proved: $(SLICE)/4_equiv.hash
 	cd $(slice_equiv) && $(EQUIV) job.yaml 2>&1 | tee $(slice_equiv)/run.log
 	touch $@
 
+# a changed copy of the slice's RTL (an rtl folder, COPY_RTL) synthesized in
+# COPY_DIR and proved against COPY_GOLDEN with the job of slice-equiv
+COPY_RTL ?=
+COPY_GOLDEN ?= rtl
+COPY_DIR ?=
+COPY_WALL ?= 1800
+copy_dir = $(shell mkdir -p $(COPY_DIR) && realpath $(COPY_DIR))
+.PHONY: slice-equiv-copy
+slice-equiv-copy: $(slice_macro_libs)
+	test -d '$(COPY_RTL)' && test -n '$(COPY_DIR)'
+	rm -rf $(copy_dir)/equiv && mkdir -p $(copy_dir)/equiv/in $(copy_dir)/reports
+	$(SYNTH) top=bin_slice "rtl=$(patsubst rtl/%,$(COPY_RTL)/%,$(SLICE_RTL))" sdc=$(SLICE_SDC) sdc_dirs=/opt/signoff \
+	    "libs=$(slow_libs)" "macro_libs=$(slice_macro_libs)" "dont_use=$(dont_use)" \
+	    netlist=$(copy_dir)/1_synth.v reports=$(copy_dir)/reports stages=$(copy_dir)/equiv/in/stages threads=$(THREADS) \
+	    2>&1 | tee $(copy_dir)/synth.log
+	$(call EQUIV_REFERENCE,bin_slice,$(patsubst rtl/%,$(COPY_GOLDEN)/%,$(SLICE_RTL)),$(slow_libs) $(slice_macro_libs),scan_out,$(copy_dir)/equiv/in/reference.v)
+	$(PYTHON) scripts/drop_ports.py $(copy_dir)/1_synth.v $(copy_dir)/equiv/in/netlist.v scan_out
+	$(call EQUIV_JOB_FILE,$(EQUIV_JOB_TEMPLATE),$(copy_dir)/equiv/job.yaml,bin_slice,$(abspath $(slow_libs) $(slice_macro_libs)),clk,scan_en: 0,in/stages,$(COPY_WALL),$(THREADS),$(copy_dir)/equiv/in/reference.v.findings,rst_n: 0,4)
+	cd $(copy_dir)/equiv && $(EQUIV) job.yaml 2>&1 | tee run.log
+
 slice_lefs := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(SLICE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 
