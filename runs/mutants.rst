@@ -7,8 +7,9 @@ slice's mutants are drawn in ``dut.u_slice0`` and the top's anywhere in
 ``bin_writer``, and both levels run the same bench through the top's ports.
 A mutant is caught when a run fails or hangs. The whole sign-off runs of
 both levels left six survivors in the slice's draw and five in the top's.
-This record gives the stimulus that now catches one of them and the reason
-why each of the others cannot be caught at the ports.
+This record gives the stimulus that now catches one of them, the reason
+why each of the others cannot be caught at the ports, and the equivalence
+checks run on the ten that are left.
 
 Each survivor was first read in the RTL as the check draws it. The check
 mutates one cell of the elaborated design, so a mutant inside a loop or a
@@ -99,7 +100,8 @@ The other survivors of both draws cannot change a port that the bench
 checks, for the reasons below. Each was simulated from the check's netlist
 on the new resets run and on streams aimed at it in the scratch copy, and
 each passed there as it did in the check. These are readings of the RTL with
-simulations in support, not proofs.
+simulations in support, not proofs, and the equivalence check below decided
+none of them.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +180,236 @@ simulations in support, not proofs.
        first edge, so it is 0 from the second reset cycle on. Its one extra
        push falls in a cycle in which the buffer itself is held in reset.
 
+Equivalence checks of the survivors
+-----------------------------------
+
+Each of the ten survivors was then given to the equivalence check. The
+mutant was applied by hand to a copy of ``rtl/`` outside the repository, in
+the one lane, slot or register that the check's mutated netlist gates, and
+the copy was synthesized with the synthesis script as ``make slice-synth``
+runs it, its stages kept as hints. The netlist of the mutated copy is the
+candidate and the reference of the frozen RTL the golden side, so every
+start of the mutant must act as a start of the frozen design. The job is
+that of ``make slice-equiv``: the scan outputs are taken off both sides,
+``scan_en`` is held at 0, the proof starts from ``rst_n`` held low for four
+cycles, and unknowns of the reference are read strictly. The register-file
+macros are boxes compared at their pins. ``make slice-equiv-copy`` runs
+these steps for one copy.
+
+.. code-block:: sh
+
+   make slice-equiv-copy BUILD=$WORK/build THREADS=1 COPY_RTL=$WORK/s14/rtl \
+       COPY_DIR=$WORK/s14 COPY_WALL=900
+
+Top mutants 24, 93 and 104 lie inside one slice and change nothing outside
+it, so they were checked at the slice level, with the mutation in the named
+lane of ``bin_slice``. Such a proof leaves every input of the slice free, so
+it would hold for each of the eight instances. The top's synchronizer only
+delays ``rst_core_n``, so a four-cycle pulse there holds each slice's
+``rst_n`` low for four cycles too. Top mutant 10 lies in ``prim_input``,
+outside the slices, and was checked on the top. There the slices were read
+as cells of their Liberty view and compared at their pins, both clocks were
+listed with the control rule off, and both resets were named with four
+cycles. The job lines and the verdicts are kept in
+``tools/excerpts/mutant_equivalence.txt``.
+
+.. list-table:: Changes in the copies
+   :header-rows: 1
+
+   * - Level, number
+     - Line changed in the copy
+   * - slice 14
+     - ``bin_lane.sv:205``, the first-write compare reads ``write_state``
+       with bit 36 inverted where ``LANE`` is 1
+   * - slice 15
+     - ``bin_lane.sv:152``, ``read_addr`` resets to 8 where ``LANE`` is 0
+   * - slice 27
+     - ``group_drain.sv:103``, the slot term inverted for lane 1, step 2,
+       slot 1
+   * - slice 31
+     - ``bin_lane.sv:220``, ``append & !use_delta`` replaced by 1 where
+       ``LANE`` is 3
+   * - slice 96
+     - ``prim_queue.sv:108``, reset input of the gate 0 for entry 8
+   * - slice 102
+     - ``group_drain.sv:92``, ``group_write[l] && slot_valid[l][s]``
+       replaced by 1 for lane 3, slot 0
+   * - top 10
+     - ``prim_input.sv:127``, ``x0_clamped`` is 30 for ``x0`` above 31
+       (the other three clamps unchanged)
+   * - top 24
+     - ``bin_lane.sv:452``, the hold check reads ``level`` with bit 36
+       cleared where ``LANE`` is 0
+   * - top 93
+     - ``bin_lane.sv:351``, reset input of the gate 0 for buffer entry 1
+       where ``LANE`` is 1
+   * - top 104
+     - ``bin_lane.sv:283``, ``write_span`` loads ``span_word |
+       span_chunk`` during reset where ``LANE`` is 0
+
+The first runs gave no proof and no difference at a port.
+
+.. list-table:: First runs, one thread and 900 s each (slice 14: four threads, 1,800 s)
+   :header-rows: 1
+
+   * - Level, number
+     - Result
+     - Time
+   * - slice 14
+     - no answer, exit 2: no relation between the registers found, no run
+       that reaches a difference, 19 compare points open
+     - 1,708 s
+   * - slice 15
+     - difference, exit 1, at ``waddr_in[5]`` of lane 0's group buffer
+     - 284 s
+   * - slice 27
+     - difference, exit 1, at ``ren_in`` of lane 1's group buffer
+     - 379 s
+   * - slice 31
+     - difference, exit 1, at ``wmask_in[63]`` of lane 3's group buffer
+     - 313 s
+   * - slice 96
+     - no answer, exit 2, as slice 14, 343 points open
+     - 882 s
+   * - slice 102
+     - difference, exit 1, at ``ren_in`` of lane 3's group buffer
+     - 410 s
+   * - top 10
+     - difference, exit 1, at ``bc_data[15]`` of slice 0
+     - 92 s
+   * - top 24
+     - no answer, exit 2, as slice 14, 710 points open
+     - 882 s
+   * - top 93
+     - difference, exit 1, at ``waddr_in[6]`` of lane 1's group buffer
+     - 305 s
+   * - top 104
+     - difference, exit 1, at ``waddr_in[6]`` of lane 0's group buffer
+     - 282 s
+
+Every difference lies at a box pin. A box pin is compared in every cycle,
+whether or not the macro or the slice uses it, so these differences do not
+show that a port can change. They fall into three kinds:
+
+- An address pin of a write port (slice 15, top 93, top 104). The macro
+  models ignore the address while the write enable is low.
+- An access that the mutant adds. Slice 27 and slice 102 read one more word
+  (``ren_in``), and slice 31 writes one more halfword (``wmask_in``). The
+  readings above predict these accesses and say why they never reach a
+  port. A check that stops at the macro's pins cannot follow the word
+  through the macro.
+- Top 10 changes bit 15 of the broadcast word (bit 0 of ``x0``) during the
+  reset, while every ``bc_valid`` is low. The box register and the link
+  registers load during a reset.
+
+The run of top 104 was repeated with a trace of the difference. In it
+``rst_n`` falls for single cycles after the first reset, and the
+difference follows such a pulse. The job holds only the first reset to four
+cycles, but the interface allows no pulse shorter than four cycles (Clocks
+and resets in the ports and registers page).
+
+Two changes were therefore made to both sides of a second round of runs, in
+the copies only:
+
+- Masked macro pins. The wrappers ``bin_state_ram`` and ``group_ram`` drive
+  the read address to 0 while the read enable is low, and the write address,
+  data and mask to 0 while the write enable is low. The macro models do not
+  read these pins then, so the change alters no port.
+- Legal resets. ``bin_slice`` holds its internal reset low for three cycles
+  after ``rst_n`` rises, from a two-bit counter, so every reset inside the
+  slice lasts four cycles or more, and every pulse that the interface allows
+  is still possible.
+
+The golden side is then the reference of a copy of the frozen RTL with the
+same changes (``COPY_GOLDEN=$WORK/maskr/rtl``, or ``$WORK/mask/rtl`` with
+the masks alone).
+
+.. list-table:: Second runs, one thread each
+   :header-rows: 1
+
+   * - Level, number
+     - Copies
+     - Result
+     - Time
+   * - slice 15
+     - masked
+     - no answer, exit 2: no relation between the registers found, 605
+       compare points open, the first the read pins of lane 0's group buffer
+     - 881 s of 900
+   * - slice 15
+     - masked, legal resets
+     - no answer, exit 2, 16,030 points open
+     - 1,169 s of 1,200
+   * - slice 96
+     - masked, legal resets
+     - no answer, exit 2, 604 points open
+     - 1,170 s of 1,200
+   * - top 24
+     - masked, legal resets
+     - no answer, exit 2, 778 points open
+     - 1,170 s of 1,200
+   * - top 93
+     - masked, legal resets
+     - no answer, exit 2, 605 points open
+     - 1,170 s of 1,200
+   * - top 104
+     - masked, legal resets
+     - no answer, exit 2, 605 points open
+     - 1,174 s of 1,200
+
+The differences at the write addresses of slice 15, top 93 and top 104 are
+gone in these runs, but no run ended in a proof. The open points include
+pins of lanes that the mutant does not touch, such as lane 0's read pins
+for top 93, so the search found no relation at all and not only none for the
+mutated lane.
+
+Three runs without a mutant show how far the jobs themselves reach:
+
+.. list-table:: Runs without a mutant
+   :header-rows: 1
+
+   * - Golden side
+     - Candidate
+     - Result
+     - Time
+   * - frozen RTL
+     - unchanged copy of ``rtl/``
+     - equivalent, exit 0
+     - 552 s with synthesis, one thread
+   * - frozen RTL with masks and legal resets
+     - the same copy
+     - equivalent, exit 0
+     - 595 s with synthesis, one thread
+   * - frozen top RTL, slices as cells
+     - unchanged copy of the top's RTL
+     - equivalent, exit 0
+     - 18 s
+
+The slice's job therefore proves the unchanged slice within the budgets used
+here, and the search gives up only where a mutant changes the registers'
+behaviour. The top's job, which lists two clocks, reports its reset as
+applied with no clock tick counted. That start is weaker than the slice's
+four cycles, and the result of top 10 does not rest on it, because its
+difference lies at a slice's pin.
+
+The no-answer verdicts propose that the registers without a reset be chosen
+after the reset, a weaker start than the project's. Slice 15, slice 96 and
+top 104 were run once more that way, on the masked copies with legal
+resets. None ended in a proof (exit 2 after 1,165 to 1,169 s of 1,200, with
+no relation found), so that start is not what the search lacks, and it was
+not used further.
+
+Result
+~~~~~~
+
+No survivor was proved equivalent and none was killed. All ten stay
+undecided at the ports, and the readings in the table above stand as
+readings. No difference at a port was found by any run, and every
+difference found lay at a box pin, as above. A proof at the ports would
+need the macros' contents in the check instead of boxes, and for top 10 the
+slices' logic as well. Neither was tried. No stimulus was added, so the
+bench, the design files and the check figures below are unchanged.
+
 Check figures
 -------------
 
@@ -236,8 +468,9 @@ The reset window of the resets run rests on the present timing of the
 slices. A change that moves the cycle at which lane 3 of slice 2 holds four
 words by more than three cycles would let mutant 20 pass again without any
 run failing. Mutant 24 changes timing only, and the bench has no rule to
-judge it by. The reasons for the other survivors were not proved by an
-equivalence check.
+judge it by. The equivalence check decided none of the ten survivors
+(Equivalence checks of the survivors), so their reasons remain readings of
+the RTL.
 
 Only the ``design``, ``lock``, ``bench`` and ``mutants`` checks were run
 with the changed resets run. Coverage and the gate-level runs of ``gatesim``

@@ -112,7 +112,8 @@ covers with delay cells at 51 ends, not by a matched model
 here, but one delay buffer more or less in the strip's clock tree left 3
 single-track overflows (`runs/top_global_route.rst`); the surviving mutants
 (slice 14, 15, 27, 31, 96, 102; top 10, 24, 93, 104) are argued invisible at
-the ports from the RTL, not proved (`runs/mutants.rst`); the bench may list
+the ports from the RTL, and the equivalence check left all ten undecided
+(`runs/mutants.rst`); the bench may list
 at most 12 runs, so the new reset stimulus went into the `resets` run, and
 its window for top mutant 20 depends on the slices' timing.
 
