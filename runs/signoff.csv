@@ -22,6 +22,29 @@ bin_slice,setup_slack_ns,0.05752
 bin_slice,synth_cells,21195
 bin_slice,timed_endpoints,46968
 bin_slice,wire_length_um,183139
+bin_slice-eco,bench_beats_per_kcycle,995
+bin_slice-eco,bench_cycles,4253
+bin_slice-eco,bench_peak_pattern1_prims_per_kcycle,1000
+bin_slice-eco,bench_peak_pattern2_prims_per_kcycle,1000
+bin_slice-eco,bench_peak_pattern3_prims_per_kcycle,1000
+bin_slice-eco,bench_peak_prims_per_kcycle,1000
+bin_slice-eco,bench_slice_prims_per_kcycle,937
+bin_slice-eco,bench_slice_window_from_ns,149
+bin_slice-eco,bench_slice_window_to_ns,601
+bin_slice-eco,bench_top_window_from_ns,712
+bin_slice-eco,bench_top_window_to_ns,3356
+bin_slice-eco,cell_area_um2,4568.82
+bin_slice-eco,core_area_um2,11032.6
+bin_slice-eco,die_area_um2,11503.6
+bin_slice-eco,excepted_endpoints,0
+bin_slice-eco,exceptions,6
+bin_slice-eco,hold_slack_ns,0.010647
+bin_slice-eco,period_ns,1.176
+bin_slice-eco,power_mw,21.9336
+bin_slice-eco,setup_slack_ns,0.034428
+bin_slice-eco,synth_cells,21285
+bin_slice-eco,timed_endpoints,46968
+bin_slice-eco,wire_length_um,184128
 bin_writer,bench_beats_per_kcycle,995
 bin_writer,bench_cycles,4255
 bin_writer,bench_peak_pattern1_prims_per_kcycle,1000

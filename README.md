@@ -138,24 +138,33 @@ sign-off, and the tools listed in `tools/README.rst`. Open tools (OpenROAD,
 KLayout, Verilator) do the rest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off of
-the sources (lock, design, bench and mutants), the bench runs with the
+the sources (lock, design, bench and mutants), applies the ECO's patches and
+runs the design and bench checks of the edited slice, runs the bench with the
 primitive queue's index check bound in, the slice flow through global
 placement with its equivalence proof and floorplan check, and the early
 constraint checks of both levels, and ends with a count of passed and failed
 steps.
 
-`make` builds both levels from the RTL to GDS and collects the hand-off
-views of each (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
-`build/handoff`. `make signoff` runs the sign-off command on the slice and
-then on the top, one whole run at a time, and then the own checks on the
-routed netlists (`make checks`: scan shift, four-state reset, memory BIST,
-flat timing, and the queue index check on the RTL).
+`make` builds both levels from the RTL to GDS, applies the functional ECO to
+the routed slice, and collects the hand-off views of the edited slice and of
+the top with it (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC)
+in `build/handoff`. `make signoff` runs the sign-off command on the frozen
+slice, on the edited slice (`signoff/bin_slice_eco.toml`) and on the top with
+the edited slice (`signoff/bin_writer_eco.toml`), one whole run at a time,
+and then the own checks on the edited netlists (`make eco-checks`: scan
+shift, four-state reset, memory BIST and flat timing). `make signoff-frozen`
+signs off the frozen slice and the top as released in 1.0, and runs `make
+checks` on their netlists (the same checks and the queue index check).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. Stage targets:
 `slice-synth` to `slice-final`, `slice-views`, `slice-layout-check`,
-`top-synth` to `top-final`, `top-abstract`, `top-layout-check`. build/ holds every generated file, and a stage runs again
-only when the content of its inputs changes. The top's stages read the
-slice's routed views; `SLICE_VIEWS='$(TOP)/views'` asks for rough views
+`top-synth` to `top-final`, `top-abstract`, `top-layout-check`, and for the
+ECO `eco-rtl`, `eco-synth`, `eco-final`, `eco-views`, `eco-layout-check`,
+`eco-equiv`, `eco-top-final`. `make check-slice-rate` runs the slice-level
+rotation cases, on `rtl/` or on the patched copy with
+`RATE_RTL_DIR=build/eco/rtl`. build/ holds every generated file, and a stage
+runs again only when the content of its inputs changes. The top's stages read
+the slice's routed views; `SLICE_VIEWS='$(TOP)/views'` asks for rough views
 from the slice's placement instead, for an early start.
 
 The SDC files source the sign-off command's SDC procedures (`/opt/signoff/sdc.tcl`)
