@@ -269,3 +269,32 @@ named in the last column give the paths, causes and fixes.
      - 0
      - 229,998 placed cells in all
      - ``closure_signoff.rst``
+   * - functional ECO, first try: write stage counted exactly with the
+       written state forwarded (scratch run)
+     - slice
+     - ECO, repair, detailed route
+     - -175.9 / -34,779 after the edit; -2.5 / -4.5 and -13.3 / -119.3
+       after repair in two runs
+     - +11.8
+     - 1 edge
+     - 0
+     - 
+     - ``eco.rst``
+   * - functional ECO with the slot-accounting patch (``make eco-final``)
+     - slice
+     - ECO, repair, detailed route
+     - -113.3 / -10,394 after the edit, +20.7 / 0 after repair
+     - +8.7, +11.6 with one scan input padded
+     - 1 edge (another than the frozen one)
+     - 0
+     - 293 cells added, 139 removed, 106 resized
+     - ``eco.rst``
+   * - edited slice, first whole sign-off (without the scan input's pad)
+     - slice
+     - whole sign-off: FAIL in goals and record
+     - +34.4 / 0
+     - +7.5 (a scan input)
+     - 
+     - 0
+     - 26,436 placed cells
+     - ``eco.rst``

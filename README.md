@@ -22,19 +22,33 @@ The RTL is frozen at commit 0209f8f. Files under `rtl/` change after it only
 for a cause that a report, a review or a failing test gives, and the commit
 names that cause.
 
-## Release 1.0 and the head
+## Releases
 
 Release 1.0 is commit e3c5e42. Its figures come from the release runs of
 that commit in a clean checkout (`runs/release_signoff.rst`), and
 `doc/release.rst` lists the views, the figures, and what was run and what
-was not.
-
-Since then the top's layout was changed to close its global route (the
-links over the slices on M6 and M7, the pins kept clear of the clock's
+was not. Since then the top's layout was changed to close its global route
+(the links over the slices on M6 and M7, the pins kept clear of the clock's
 entry) and its flat timing (the strip's clock balance, delay cells at the
-ends behind the input ports and the control clock). The slice is unchanged.
-The head was built and signed off again in a clean checkout
-(`runs/closure_signoff.rst`); it is not a release.
+ends behind the input ports and the control clock), and signed off again
+(`runs/closure_signoff.rst`).
+
+Release 1.1 changes the routed slice by a functional ECO, as a block takes
+a fix after hand-off. Its baseline is commit ccbc1a6, which holds the frozen
+design together with the slice-level rotation test and the equivalence runs
+of the surviving mutants. From that commit on, `rtl/`, `tb/` and the flow
+scripts of the frozen design are not edited, so that `make` rebuilds the
+frozen databases bit for bit. The change is the patch in `eco/`, which
+`make eco-rtl` applies to a copy of the RTL (`build/eco/rtl`). The frozen
+slice's routed database takes on the patched logic in a scripted ECO stage
+(`flow/bin_slice/functional_eco.tcl`), with the slice's pins, outline,
+register files and power grid unchanged, so the top's layout does not move;
+the top is signed off again with the edited slice's views and GDS. The ECO
+counts the staging slots more exactly and sends a group a cycle sooner
+(`runs/eco.rst`). It raises the slice-level rotation cases, but not to the
+990 primitives per 1,000 cycles of the `peak` patterns: that takes six
+staging slots a lane, which is storage that an ECO of the routed slice
+cannot add.
 
 ## Targets and results
 
