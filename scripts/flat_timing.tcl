@@ -1,7 +1,11 @@
 set platform $::env(PLATFORM_DIR)
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
-set_thread_count $::env(THREADS)
+# the placement estimate runs in the place-and-route tool, the timing
+# sessions in OpenSTA, which sets no thread count and reads no LEF
+if {[llength [info commands set_thread_count]]} {
+    set_thread_count $::env(THREADS)
+}
 
 proc read_cell_libraries {corner} {
     foreach vt $::env(VT_ORDER) {
@@ -40,18 +44,11 @@ set corner $::env(FLAT_CORNER)
 set parasitics $::env(FLAT_PARASITICS)
 set tag ${mode}_$corner
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(VT_ORDER) {
-    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
 read_cell_libraries $corner
 
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier bin_writer
+link_design bin_writer
 
 set slice_names {}
 for {set index 0} {$index < 8} {incr index} {
@@ -91,18 +88,23 @@ report_checks -path_delay min -fields {slew capacitance fanout} >> $reports/$tag
 report_clock_skew -setup > $reports/$tag.skew.txt
 report_clock_skew -hold >> $reports/$tag.skew.txt
 
-proc worst_slack {side} {
-    with_output_to_variable text {report_worst_slack -$side -digits 2}
-    if {![regexp {worst slack \w+ (-?[0-9.]+|INF)} $text -> slack]} {
-        error "flat timing: no worst slack in '$text'"
+proc worst_slack_of {side} {
+    # in the timer's own units, ps with these libraries; a slack beyond any
+    # period means that no path was timed
+    set slack [sta::worst_slack -$side]
+    if {![string is double -strict $slack]} {
+        error "flat timing: no worst slack ($side): '$slack'"
     }
-    return $slack
+    if {abs($slack) > 1e6} {
+        return INF
+    }
+    return [format %.2f $slack]
 }
 
 set failures {}
 set summary [list "mode $mode" "corner $corner" "parasitics $parasitics"]
 foreach side {max min} name {setup hold} {
-    set slack [worst_slack $side]
+    set slack [worst_slack_of $side]
     lappend summary "${name}_slack_ps $slack"
     if {$slack ne "INF" && $slack < 0} {
         lappend failures "$name slack $slack ps"
@@ -123,8 +125,9 @@ foreach clock [expr {$clocks_built ? [get_clocks *] : {}}] {
     array unset earliest
     array unset latest
     foreach pin $pins {
+        # a pin that the clock does not reach reads as INF or inf, by timer
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             continue
         }
         incr measured

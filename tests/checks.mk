@@ -65,6 +65,15 @@ flat_env = MACROS="$(SLICE_MACROS)" FLAT_SKEW_HIERARCHY_PS=$(FLAT_SKEW_HIERARCHY
 # the two corners of a mode run side by side, each on half of CHECK_THREADS;
 # every session runs, and any failure fails the target
 FLAT_THREADS ?= 2
+# the timing sessions run in OpenSTA with the netlists linked flat. The
+# place-and-route tool's own timer, with the eight slices linked in one
+# session, gave two of them arc delays that its own delay report in the same
+# session does not give (a full adder's carry-in arc at 91.1 ps max and
+# -12.6 ps min, against 56.8 ps in the other six and in the slice alone) and
+# read setup at -22.3 ps; OpenROAD with the hierarchy kept left the top's
+# parasitics off the nets that leave a slice (2.2 fF where the top's SPEF
+# gives 14.3 fF) and read hold at -7.6 ps there (runs/release11_signoff.rst)
+FLAT_STA ?= sta -no_splash -exit
 define flat_runs
 status=0; \
 for mode in $(FLAT_MODES); do \
@@ -73,7 +82,7 @@ for mode in $(FLAT_MODES); do \
         $(flat_env) THREADS=$(FLAT_THREADS) FLAT_STEP=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner \
         FLAT_REPORTS=$(1) FLAT_TOP_NETLIST=$(2) FLAT_SLICE_NETLIST=$(3) FLAT_TOP_SPEF=$(4) FLAT_SLICE_SPEF=$(5) \
         FLAT_PARASITICS=$(6) FLAT_CLOCKS=$(7) \
-        $(PNR) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 & \
+        $(FLAT_STA) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 & \
         sessions="$$sessions $$!"; \
     done; \
     for session in $$sessions; do wait $$session || status=1; done; \
