@@ -237,3 +237,63 @@ database units, and failed there.
 The equivalence check proved the edited, routed netlist equal to the patched
 RTL (``make eco-equiv``, from a four-cycle reset with ``scan_en`` low, 4
 threads, about 7 minutes): ``Verdict: EQUIVALENT (exit 0)``.
+
+Sign-off of the edit
+--------------------
+
+The clean run of release 1.1 (``release11_signoff.rst``) built the ECO
+from an empty build folder and gave the same edit, figure for figure: 293
+cells added, 139 removed and 106 resized, ten cells moved and 983 nets
+rerouted by the sign-off's count against the frozen DEF, and the pins, pin
+order, outline and clock tree unchanged.
+
+.. list-table:: Frozen and edited slice, sign-off figures of the clean run
+   :header-rows: 1
+
+   * - Figure
+     - Frozen slice
+     - Edited slice
+   * - setup slack at SS, all modes
+     - +57.5 ps
+     - +34.4 ps
+   * - hold slack at FF, all modes
+     - +10.654 ps
+     - +10.647 ps
+   * - skew at the clock pins
+     - 39.3 ps
+     - 39.3 ps
+   * - static drop at the virus power (estimate)
+     - 0.2336% (1.80 mV)
+     - 0.2338% (1.80 mV)
+   * - power in the virus window at FF (estimate)
+     - 21.92 mW
+     - 21.93 mW
+   * - cells synthesized, placed
+     - 21,195, 26,283
+     - 21,285, 26,437
+   * - coverage of lines, branches
+     - 99.04%, 98.18%
+     - 99.05%, 98.19%
+   * - mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, on the rotation goal alone
+
+The top with the edited slice kept its own figures (setup +48.9 ps, hold
++10.3 ps) and drops 0.724% at the virus load. Its sign-off is OPEN in the
+levels check alone, since the edited slice's is OPEN.
+
+The layout picture of the slice was drawn again from the edited GDS with
+the same script and settings as ``bin_slice_layout.png`` (a scratch run):
+1,542 of its 396,000 pixels differ from the frozen slice's, scattered
+single pixels, and no change can be seen at its scale, so the committed
+picture stands for both.
+
+Flat timing with the edited slice first read setup -22.29 ps at SS, in two
+of the eight slices, through a full adder whose arc delays the
+place-and-route tool's timer held wrongly in those two copies; OpenSTA,
+with the netlists linked flat, reads the hierarchy at the two levels' own
+sign-off figures (``release11_signoff.rst``, Flat timing). A try with a setup margin of 50 ps in the ECO's repair did
+not move that reading and was not kept.

@@ -105,6 +105,12 @@ with code 1 (make with code 2), and every good run with code 0.
        place of the source (``--replace``), ``peak`` run only.
      - ``FAIL  +test=peak ... exit 1, 99584 index check failures``
      - queue index check PASS, 12 of 12 runs
+   * - ``scripts/flat_timing.tcl`` in OpenSTA, netlists linked flat
+     - The release 1.1 clean run's sign-off netlists and parasitics, func
+       mode at FF, with the limit of skew across the hierarchy set to 50 ps
+       (``FLAT_SKEW_HIERARCHY_PS=50``).
+     - ``func FF: FAIL core_clk skew 76.6 ps over all, limit 50``
+     - all six mode and corner runs at the limits (``release11_signoff.rst``)
    * - ``scripts/flat_timing.tcl``
      - The slice's SPEF named at a path that does not exist.
      - ``func SS: FAIL no result``, after ``STA-1640 cannot read``

@@ -298,3 +298,60 @@ named in the last column give the paths, causes and fixes.
      - 0
      - 26,436 placed cells
      - ``eco.rst``
+   * - release 1.1 clean run at 339b391: ``make signoff`` with
+       ``--record``
+     - slice, ECO, top
+     - whole sign-off of the frozen slice (PASS), the edited slice (OPEN,
+       goal) and the top with it (OPEN, levels); own checks
+     - +57.5 frozen, +34.4 edited, +48.9 top / 0
+     - +10.654, +10.647, +10.314
+     - slice 1 edge (cleared in detail); top 0
+     - 0 in the sampled windows
+     - 26,437 placed a slice, 231,230 in all
+     - ``release11_signoff.rst``
+   * - flat timing of that run in the place-and-route tool's timer
+     - flat
+     - own check
+     - -22.29 at SS in slices 5 and 0 (wrong arc delays of one full adder)
+     - +4.75
+     - 
+     - 
+     - 
+     - ``release11_signoff.rst``
+   * - ECO with a setup margin of 50 ps (scratch run, not kept)
+     - slice
+     - ECO, repair, detailed route
+     - +30.2 / 0 in the flow; flat -25.6 in the same timer
+     - +11.6
+     - 
+     - 0
+     - 293 added, 139 removed, 151 resized
+     - ``release11_signoff.rst``
+   * - flat timing of that run in OpenROAD with the hierarchy kept
+     - flat
+     - own check
+     - +34.43 at SS
+     - -7.58 at FF (top's parasitics missing on the slices' output nets)
+     - 
+     - 
+     - 
+     - ``release11_signoff.rst``
+   * - flat timing of that run in OpenSTA, linked flat
+     - flat
+     - own check
+     - +34.43 at SS (func, capture), shift +3,627
+     - +10.31 at FF (func, capture), shift +2.48
+     - 
+     - 
+     - 
+     - ``release11_signoff.rst``
+   * - release run of the edited slice (``--release``)
+     - slice
+     - whole sign-off at the release bars: SIGNOFF FAIL, in goals alone
+       (29 checks passed)
+     - +34.4 / 0
+     - +10.647
+     - 
+     - 0 in the sampled windows
+     - 
+     - ``release11_signoff.rst``

@@ -69,3 +69,27 @@ bin_writer,setup_slack_ns,0.048902
 bin_writer,synth_cells,11917
 bin_writer,timed_endpoints,38478
 bin_writer,wire_length_um,731480
+bin_writer-eco,bench_beats_per_kcycle,995
+bin_writer-eco,bench_cycles,4253
+bin_writer-eco,bench_peak_pattern1_prims_per_kcycle,1000
+bin_writer-eco,bench_peak_pattern2_prims_per_kcycle,1000
+bin_writer-eco,bench_peak_pattern3_prims_per_kcycle,1000
+bin_writer-eco,bench_peak_prims_per_kcycle,1000
+bin_writer-eco,bench_slice_prims_per_kcycle,937
+bin_writer-eco,bench_slice_window_from_ns,149
+bin_writer-eco,bench_slice_window_to_ns,601
+bin_writer-eco,bench_top_window_from_ns,712
+bin_writer-eco,bench_top_window_to_ns,3356
+bin_writer-eco,cell_area_um2,3708.7
+bin_writer-eco,core_area_um2,133580
+bin_writer-eco,die_area_um2,135181
+bin_writer-eco,excepted_endpoints,2544
+bin_writer-eco,exceptions,12
+bin_writer-eco,hold_slack_ns,0.010314
+bin_writer-eco,max_delays_ns,7.5
+bin_writer-eco,period_ns,1.176
+bin_writer-eco,power_mw,180.635
+bin_writer-eco,setup_slack_ns,0.048902
+bin_writer-eco,synth_cells,11917
+bin_writer-eco,timed_endpoints,38478
+bin_writer-eco,wire_length_um,731480

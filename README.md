@@ -48,86 +48,95 @@ counts the staging slots more exactly and sends a group a cycle sooner
 (`runs/eco.rst`). It raises the slice-level rotation cases, but not to the
 990 primitives per 1,000 cycles of the `peak` patterns: that takes six
 staging slots a lane, which is storage that an ECO of the routed slice
-cannot add.
+cannot add. Release 1.1 is commit 339b391; its clean run and release run
+are in `runs/release11_signoff.rst`, and it is not signed off (Status).
+After it, flat timing moved to OpenSTA (`tests/checks.mk`), since the
+place-and-route tool's timer gave wrong arc delays with eight slices linked.
 
 ## Targets and results
 
 Figures name the run that gave them; runs/ holds the records. "Clean run" is
-`make handoff` and then `make signoff SIGNOFF_FLAGS=--record` at commit
-25f1251 in a clean checkout with an empty build folder and 8 threads, and
-"own checks" the `make checks` that `make signoff` ran after the sign-off of
-both levels. Figures from the register-file macros rest on the kit's
-typical-only view and are estimates.
+`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` at commit
+339b391 (release 1.1) in a clean checkout with an empty build folder
+(`runs/release11_signoff.rst`): it built the frozen slice and signed it off,
+applied the ECO, and signed off the edited slice and the top with it. "Own
+checks" are the `make eco-checks` that followed; flat timing was then run
+again in OpenSTA on the same netlists and parasitics. Where the
+frozen slice differs, its figure follows in brackets. Figures from the
+register-file macros rest on the kit's typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +57.5 ps, hold +10.7 ps, all modes, SS and FF | clean run, slice |
+| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +34.4 ps (frozen +57.5 ps), hold +10.6 ps, all modes, SS and FF | clean run, slice |
 | Clock, top | 1.176 ns / 2.352 ns | met: setup +48.9 ps, hold +10.3 ps, all modes, SS and FF; slices by their views | clean run, top |
-| Clock, flat across the hierarchy | 1.176 ns | met: setup +20.9 ps SS, hold +4.1 ps FF (func), +7.3 ps FF (shift), all modes | own checks, `make check-flat-timing` |
+| Clock, flat across the hierarchy | 1.176 ns | met in OpenSTA: setup +34.4 ps SS, hold +10.3 ps FF (func and capture; shift passes too, hold +2.48 ps at FF); the place-and-route tool's timer read -22.3 ps setup (wrong arc delays, see Status) | own checks, `make check-flat-timing` |
 | Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench of both levels' clean runs |
 | Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench of both levels' clean runs |
-| Skew in a slice | 80 ps | 39.3 ps (sign-off); SS 41.8 ps, FF 24.5 ps (flow) | clean run, slice; `make slice-layout-check` |
-| Skew across the hierarchy | 100 ps | 82.0 ps SS, 76.5 ps FF; 42.1 ps inside a slice | own checks, `make check-flat-timing` |
-| SLVT share | 32% of cells | 2.8% (slice), 7.5% (top's own cells) | `make slice-layout-check`, `make top-layout-check` of the clean run |
-| Slice outline | 11,400 to 11,600 um2, 1.6:1, 52% start | 85.212 x 135.000 um die (11,504 um2), 83.052 x 132.840 um core, 1.600:1, 55.8% final | clean run, slice (goals) |
+| Rotation over several rows at slice level | 990 primitives per 1000 cycles (the edited slice's goal) | not met: 932, 926, 951, 918, 808, 888, 1000 (frozen 919, 901, 921, 888, 777, 852, 1000) | `make check-slice-rate`, `runs/eco.rst` |
+| Skew in a slice | 80 ps | 39.3 ps (sign-off); SS 41.8 ps, FF 24.5 ps (flow) | clean run, slice |
+| Skew across the hierarchy | 100 ps | 82.2 ps SS, 76.6 ps FF; 42.2 ps inside a slice | own checks, `make check-flat-timing` |
+| SLVT share | 32% of cells | 3.0% (slice; frozen 2.8%), 7.5% (top's own cells) | `make eco-layout-check`, `make top-layout-check` |
+| Slice outline | 11,400 to 11,600 um2, 1.6:1, 52% start | 85.212 x 135.000 um die (11,504 um2), 83.052 x 132.840 um core, 1.600:1, unchanged by the ECO | clean run, slice (goals, frozen check) |
 | Die | at most 135,500 um2 | 427.194 x 316.440 um (135,181 um2), slices in 11.99 um channels | clean run, top (goals) |
-| Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the 22 kept bands | `make slice-layout-check` |
+| Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the 22 kept bands | `make eco-layout-check` |
 | Top layers | signals to M7, M8 and M9 power only | M2 to M7 | `make top-layout-check` |
-| Global route | no overflow | top: none (271 at release 1.0); slice: 1 gcell edge over by 1 track, cleared by detailed route (open) | clean run's flow logs, `runs/top_global_route.rst` |
+| Global route | no overflow | top: none; slice: 1 gcell edge over by 1 track, cleared by detailed route (open; the ECO's route moved it) | flow logs, `runs/eco.rst`, `runs/top_global_route.rst` |
 | IR drop, slice | 0.6% at the virus power | 0.234% (1.80 mV), estimate | clean run, slice |
-| IR drop, top | 1.8% | 0.723% (5.57 mV) VSS, 0.565% (4.35 mV) VDD at 180.5 mW, bumps at 50 um, estimate | clean run, top |
-| Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.5 mW, estimate | clean runs |
-| Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.4% | clean runs |
+| IR drop, top | 1.8% | 0.724% (5.57 mV) VSS, 0.565% (4.35 mV) VDD at 180.6 mW, bumps at 50 um, estimate | clean run, top |
+| Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.6 mW, estimate | clean runs |
+| Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.5% | clean runs |
 | Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 28 of 30, 18 of 20 control | clean runs, `runs/mutants.rst` |
-| Scan | 34 chains, shift through each | 34 chains pass on the routed netlists (4 x 1,820/1,821 flops a slice, 2 top chains of 2,958) | own checks, `make check-scan` |
-| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), RTL and routed netlists | own checks, `make check-reset` |
-| Memory BIST on netlists | clean pass, a stuck bit in each kind of macro found | pass on both routed netlists (clean, and a stuck bit in a bin-state and in a group-buffer macro) | own checks, `make check-bist` |
-| Queue index | read pointer below the depth in every bench run | 12 of 12 runs pass | own checks, `make check-queue-index` |
-| Cells | about 25,000 a slice, 13,000 top, about 213,000 placed in all | 21,195 slice (26,283 placed), 11,917 top (19,734 placed); 229,998 placed in all (8 x 26,283 + 19,734), 8% over the estimate | clean runs |
+| Scan | 34 chains, shift through each | 34 chains pass on the edited netlists (4 x 1,820/1,821 flops a slice, 2 top chains of 2,958) | own checks, `make check-scan` |
+| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), patched RTL and edited netlists | own checks, `make check-reset` |
+| Memory BIST on netlists | clean pass, a stuck bit in each kind of macro found | pass on both edited netlists (clean, and a stuck bit in a bin-state and in a group-buffer macro) | own checks, `make check-bist` |
+| Equivalence of the ECO | edited netlist equal to the patched RTL | EQUIVALENT, from a four-cycle reset with `scan_en` low | clean run, `make eco-equiv` |
+| Queue index | read pointer below the depth in every bench run | 12 of 12 runs pass (frozen RTL) | `make check-queue-index` in CI |
+| Cells | about 25,000 a slice, 13,000 top, about 213,000 placed in all | 21,285 slice (26,437 placed), 11,917 top (19,734 placed); 231,230 placed in all (8 x 26,437 + 19,734), 9% over the estimate | clean runs |
 
 The own checks were each run once on a deliberately faulty input and failed
 there (`runs/own_checks.rst`).
 
 ## Status
 
-The head (25f1251) is signed off at both levels. In a clean checkout with an
-empty build folder, `make handoff` built both levels and `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for the slice (28 checks) and the
-top (29 checks), with the outline goals, and then passed every own check on
-the routed netlists: scan shift, four-state reset, memory BIST, flat timing
-in all six mode and corner runs, and the queue index. `runs/signoff.csv`
-holds that run's figures, and `runs/closure_signoff.rst` its excerpts. The
-top's global route ends with no overflow. Release 1.0 (e3c5e42) is the last
-release; the head has had no release run.
+Release 1.1 (339b391) is not signed off. In its clean run the frozen slice
+gave SIGNOFF PASS (28 checks), the edited slice SIGNOFF OPEN (28 checks
+passed, open on the rotation goal alone) and the top with the edited slice
+SIGNOFF OPEN (28 checks passed, open in the levels check alone, which reads
+the edited slice's OPEN). Scan shift, the four-state reset and memory BIST
+passed on the edited netlists. Flat timing failed there in the
+place-and-route tool's timer (setup -22.29 ps at SS in two of the eight
+slices), which held wrong arc delays for one full adder in those two copies;
+in OpenSTA, with the netlists linked flat, func and capture pass at both corners (setup +34.4 ps at SS, hold +10.3 ps at FF, skew 82.2 ps) and shift passes too, hold +2.48 ps at FF, and the flat check now
+runs there.
+`runs/signoff.csv` holds the recorded figures. Release 1.0 (e3c5e42) is the
+last release that was signed off.
 
 Open, as `signoff/pending` lists:
 
-- The slice's global route leaves one gcell edge over by one track (M6, over
-  the lane 1 bin-state macro's east edge), which detailed routing clears;
-  the goal is none.
-- The peak rate holds at the shipping `PRIM_QUEUE_DEPTH` of 12, but the
-  rotating pattern falls to 902 and 960 at depths 4 and 8, because the north
-  slices' walkers hold for up to 19 cycles while their staging slots drain
-  through the shared AXI4 port (`runs/depth.rst`).
+- The slice-level rotation cases give 808 to 1000 primitives per 1,000
+  cycles with the ECO, below 990 in six of seven cases: three staging slots
+  a lane are too few for bursts of completions, and six reach 990. That is
+  storage, which an ECO of the routed slice cannot add (`runs/eco.rst`).
+- The sign-off command reads no FIGURE line of an extra bench, so the
+  edited slice's goal row cannot be read there (`tool:` row; seen again with
+  version 1.6d); `make check-slice-rate` stands in.
+- The slice's global route leaves one gcell edge over by one track, which
+  detailed routing clears; the goal is none.
+- The rotating `peak` pattern falls to 902 and 916 at `PRIM_QUEUE_DEPTH` 4
+  and 960 and 975 at depth 8 (frozen and edited), 1000 at the shipping 12
+  (`runs/depth.rst`).
 
-Known weaknesses: boxes that rotate over several rows of one slice give
-896 to 919 primitives per 1,000 cycles in slice-level runs (897 in the first),
-below the 990 of the `peak` patterns, because a lane holds the walker while
-its completing bins outnumber its three free staging slots (`runs/depth.rst`,
-and the Limits section of `doc/interface.rst`); power, IR drop and macro
-timing rest on the kit's typical-only register-file views; DRC ran on a
-sample of windows (36 of 126 in the slice, 276 of 1,376 at the top); the
-slice's equivalence proof starts from a four-cycle reset
-(`runs/equivalence.rst`); flat hold is +4.1 ps at FF (inside slice 3);
-the top's own flow reads the strip's clock about 25 ps earlier at FF than
-flat timing with the sign-off's parasitics does, which the routed repair
-covers with delay cells at 51 ends, not by a matched model
-(`runs/flat_timing.rst`); the top's global route ended with no overflow
-here, but one delay buffer more or less in the strip's clock tree left 3
-single-track overflows (`runs/top_global_route.rst`); the surviving mutants
-(slice 14, 15, 27, 31, 96, 102; top 10, 24, 93, 104) are argued invisible at
-the ports from the RTL, and the equivalence check left all ten undecided
-(`runs/mutants.rst`); the bench may list
+Known weaknesses: power, IR drop and macro timing rest on the kit's
+typical-only register-file views; DRC ran on a sample of windows (36 of 126
+in the slice, 276 of 1,376 at the top); the equivalence proofs of the slice
+start from a four-cycle reset (`runs/equivalence.rst`); flat hold in
+shift mode at FF is +2.48 ps, from the input port `prim_valid`; the surviving
+mutants (slice 14, 15, 27, 31, 96, 102; top 10, 24, 93, 104) are argued
+invisible at the ports from the RTL, and the equivalence check left all ten
+undecided (`runs/mutants.rst`); the ECO's rate test is not in CI, which
+already takes about 42 minutes at 6 threads; the place-and-route tool's
+timer gave wrong arc delays in a flat run of eight linked slices, and the
+flat figures of releases before 1.1 came from that timer; the bench may list
 at most 12 runs, so the new reset stimulus went into the `resets` run, and
 its window for top mutant 20 depends on the slices' timing.
 
@@ -149,7 +158,7 @@ its window for top mutant 20 depends on the slices' timing.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`. Open tools (OpenROAD,
-KLayout, Verilator) do the rest.
+OpenSTA, KLayout, Verilator) do the rest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off of
 the sources (lock, design, bench and mutants), applies the ECO's patches and
