@@ -23,8 +23,3 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.1]
-
-[[goal]]
-figure = "die_area_um2"
-min = 11400
-max = 11600

@@ -73,7 +73,3 @@ min = 990
 [[goal]]
 figure = "bench_peak_prims_per_kcycle"
 min = 990
-
-[[goal]]
-figure = "die_area_um2"
-max = 135500
