@@ -9,7 +9,7 @@ module bin_lane #(
   input  logic        candidate_valid,
   input  logic [4:0]  candidate_addr,
   input  logic        candidate_marker,
-  input  logic [1:0]  free_slots,
+  input  logic [2:0]  free_slots,
   input  logic [1:0]  spare_count,
   input  logic        starve,
   output logic        issue_ok,
@@ -449,7 +449,12 @@ module bin_lane #(
           end
         end
       end
-      possible = member_valid[j] & !seen & (level[member_addr[j]] <= same_bin);
+      // a request in the write stage alone in its bin completes exactly when it says so
+      if (j == 0 && same_bin == 3'd1) begin
+        possible = write_valid & write_complete;
+      end else begin
+        possible = member_valid[j] & !seen & (level[member_addr[j]] <= same_bin);
+      end
       possible_completions = possible_completions + 3'(possible);
       possible_handoffs = possible_handoffs + 3'(possible & last_group[member_addr[j]]);
       members = members + 3'(member_valid[j]);
@@ -462,9 +467,9 @@ module bin_lane #(
   // every flush marker may complete a group, and none hands off
   always_comb begin
     if (candidate_marker) begin
-      issue_ok = ({1'b0, members} <= {2'b0, free_slots}) & (buffer_need <= 4'd3);
+      issue_ok = ({1'b0, members} <= {1'b0, free_slots}) & (buffer_need <= 4'd3);
     end else begin
-      issue_ok = ({1'b0, possible_completions} <= {2'b0, free_slots}) & (starve | ({1'b0, possible_handoffs} <= {2'b0, spare_count})) & (buffer_need <= 4'd3);
+      issue_ok = ({1'b0, possible_completions} <= {1'b0, free_slots}) & (starve | ({1'b0, possible_handoffs} <= {2'b0, spare_count})) & (buffer_need <= 4'd3);
     end
   end
 

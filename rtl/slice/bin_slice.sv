@@ -36,7 +36,10 @@ module bin_slice #(
   output logic [3:0]   scan_out
 );
 
-  localparam int STAGING_SLOTS = 3;
+  // six staging slots a lane: a burst of completions in one lane holds up to six
+  // groups while their words are copied out of the lane's one read port, and the
+  // rotations over several rows need all six to keep one primitive a cycle
+  localparam int STAGING_SLOTS = 6;
 
   // port registers
   logic        refill_valid;
@@ -187,7 +190,7 @@ module bin_slice #(
   logic [3:0]       group_read;
   logic [3:0][6:0]  group_read_addr;
   logic [3:0][63:0] group_read_data;
-  logic [3:0][1:0]  free_slots;
+  logic [3:0][2:0]  free_slots;
   logic [3:0]       dropped;
 
   // memory test

@@ -1,5 +1,5 @@
 module group_drain #(
-  parameter int SLOTS = 3
+  parameter int SLOTS = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,7 +15,7 @@ module group_drain #(
   output logic [3:0]       group_read,
   output logic [3:0][6:0]  group_read_addr,
   input  logic [3:0][63:0] group_read_data,
-  output logic [3:0][1:0]  free_slots,
+  output logic [3:0][2:0]  free_slots,
   output logic             empty,
   output logic             dr_valid,
   output logic [127:0]     dr_data,
@@ -25,7 +25,8 @@ module group_drain #(
   input  logic             dr_credit
 );
 
-  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1;
+  // at most seven slots a lane: the slot count and the free count are three bits
+  localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(SLOTS - 1);
 
   // staging slots, a ring in each lane
@@ -38,7 +39,7 @@ module group_drain #(
   logic [3:0][SLOTS-1:0][3:0][63:0] slot_word;
   logic [3:0][SLOT_BITS-1:0]        alloc_pointer;
   logic [3:0][SLOT_BITS-1:0]        head_pointer;
-  logic [3:0][1:0]                  slot_count;
+  logic [3:0][2:0]                  slot_count;
 
   // group buffer reads in flight
   logic [3:0]                read_tag_valid;
@@ -171,7 +172,7 @@ module group_drain #(
         if (complete_valid[l]) begin
           alloc_pointer[l] <= ring_next(alloc_pointer[l]);
         end
-        slot_count[l] <= slot_count[l] + 2'(complete_valid[l]) - 2'(slot_free[l]);
+        slot_count[l] <= slot_count[l] + 3'(complete_valid[l]) - 3'(slot_free[l]);
       end
     end
   end
@@ -199,7 +200,9 @@ module group_drain #(
       end
     end
 
-    assign free_slots[l] = 2'(SLOTS) - slot_count[l];
+    // a slot that sends its second flit in this cycle is free before any request
+    // issued now can complete
+    assign free_slots[l] = 3'(SLOTS) - slot_count[l] + 3'(second && send_lane == 2'(l));
   end
 
   // oldest slot of each lane
@@ -215,7 +218,10 @@ module group_drain #(
       head_word[l] = '0;
       for (int s = 0; s < SLOTS; s++) begin
         if (head_pointer[l] == SLOT_BITS'(s)) begin
-          head_ready[l] = slot_valid[l][s] & (slot_landed[l][s] == 4'hf);
+          // the first flit may go once words 0 to 2 have landed and word 3 lands in
+          // this cycle, in time for the second flit
+          head_ready[l] = slot_valid[l][s] & ((slot_landed[l][s] == 4'hf) |
+                          ((slot_landed[l][s] == 4'h7) & read_tag_valid[l] & (read_tag_slot[l] == SLOT_BITS'(s)) & (read_tag_word[l] == 2'd3)));
           head_group[l] = slot_group[l][s];
           head_end[l] = slot_end[l][s];
           head_word[l] = slot_word[l][s];
@@ -307,6 +313,12 @@ module group_drain #(
   assign empty = (slot_valid == '0) & !second & !dr_valid;
 
 `ifndef SYNTHESIS
+  initial begin
+    if (SLOTS < 1 || SLOTS > 7) begin
+      $fatal(1, "group_drain: SLOTS %0d outside 1 to 7", SLOTS);
+    end
+  end
+
   // the checks start at the first reset: before it the registers hold any value
   logic checks_on = 1'b0;
 
@@ -320,7 +332,7 @@ module group_drain #(
   // word that is neither copied nor read in that cycle, and a late write of the slot's
   // own group never meets or follows the read of its word
   for (genvar l = 0; l < 4; l++) begin : g_check
-    slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(complete_valid[l] && slot_count[l] == 2'(SLOTS)));
+    slot_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(complete_valid[l] && slot_count[l] == 3'(SLOTS)));
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic  same_word;
