@@ -1,5 +1,5 @@
 module bin_slice #(
-  parameter int PRIM_QUEUE_DEPTH = 12
+  parameter int PRIM_QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
