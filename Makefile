@@ -217,36 +217,30 @@ ci-flow: slice-place slice-equiv slice-check
 
 include flow/bin_writer/bin_writer.mk
 include tests/checks.mk
-include flow/bin_slice/functional_eco.mk
 
-# sign-off of the frozen slice, of the slice after its functional ECO and of
-# the top with that slice, one whole run at a time, then the project's own
-# checks on the edited netlists and the sign-off's parasitics
-.PHONY: signoff signoff-frozen
-signoff: slice-signoff eco-signoff eco-top-signoff
-	$(MAKE) eco-checks
+# sign-off of the slice and of the top, one whole run at a time, then the
+# project's own checks on the final netlists and the sign-off's parasitics
+.PHONY: signoff
+signoff: slice-signoff top-signoff
+	$(MAKE) checks check-slice-rate CHECK_SLICE_NETLIST=$(SLICE)/6_final.v CHECK_TOP_NETLIST=$(TOP)/6_final.v
 
-# the same for the frozen design alone, as released in 1.0
-signoff-frozen: slice-signoff top-signoff
-	$(MAKE) checks CHECK_SLICE_NETLIST=$(SLICE)/6_final.v CHECK_TOP_NETLIST=$(TOP)/6_final.v
-
-# hand-off views of the slice after its functional ECO and of the top with
-# it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist,
+# SPEF and constraints
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/views/bin_slice.lef \
-	    $(TOP_ECO)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_ECO)/abstract/bin_writer.lef
+handoff: $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/views/bin_slice.lef \
+	    $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_ABSTRACT)/bin_writer.lef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bin_slice $(HANDOFF)/bin_writer
-	cp $(ECO)/6_final.gds $(HANDOFF)/bin_slice/bin_slice.gds
-	cp $(ECO)/6_final.v $(HANDOFF)/bin_slice/bin_slice.v
-	cp $(ECO)/6_final.spef $(HANDOFF)/bin_slice/bin_slice.spef
-	cp $(ECO)/views/bin_slice.lef $(ECO)/views/bin_slice_SS.lib $(ECO)/views/bin_slice_TT.lib \
-	    $(ECO)/views/bin_slice_FF.lib $(HANDOFF)/bin_slice/
+	cp $(SLICE)/6_final.gds $(HANDOFF)/bin_slice/bin_slice.gds
+	cp $(SLICE)/6_final.v $(HANDOFF)/bin_slice/bin_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF)/bin_slice/bin_slice.spef
+	cp $(SLICE)/views/bin_slice.lef $(SLICE)/views/bin_slice_SS.lib $(SLICE)/views/bin_slice_TT.lib \
+	    $(SLICE)/views/bin_slice_FF.lib $(HANDOFF)/bin_slice/
 	cp constraints/bin_slice/*.sdc $(HANDOFF)/bin_slice/
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/bin_writer/bin_writer.gds
+	cp $(TOP)/6_final.gds $(HANDOFF)/bin_writer/bin_writer.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/bin_writer/bin_writer.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/bin_writer/bin_writer.spef
-	cp $(TOP_ECO)/abstract/bin_writer.lef $(TOP_ECO)/abstract/bin_writer_SS.lib $(TOP_ECO)/abstract/bin_writer_TT.lib \
-	    $(TOP_ECO)/abstract/bin_writer_FF.lib $(HANDOFF)/bin_writer/
+	cp $(TOP_ABSTRACT)/bin_writer.lef $(TOP_ABSTRACT)/bin_writer_SS.lib $(TOP_ABSTRACT)/bin_writer_TT.lib \
+	    $(TOP_ABSTRACT)/bin_writer_FF.lib $(HANDOFF)/bin_writer/
 	cp constraints/bin_writer/*.sdc $(HANDOFF)/bin_writer/
 	ls -l $(HANDOFF)/bin_slice $(HANDOFF)/bin_writer

@@ -62,3 +62,11 @@ reason = "the four chains are stitched after placement, and scan_en only shifts 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no clock multiplexer or reset bypass of its own; the port stays so that every hardened level carries the test controls"
+
+# the rate of boxes that rotate over several rows, at slice level; its
+# figure is read by make check-slice-rate
+[[extra_bench]]
+top = "slice_rate_tb"
+files = ["tb/slice_rate_tb.sv"]
+plusargs = ["+case=step4_rows3", "+case=step3_rows3", "+case=step4_rows2", "+case=step3_rows2",
+            "+case=lanes_in_step", "+case=lane0_in_step", "+case=repeated"]

@@ -99,7 +99,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3, help="threads of each build")
     parser.add_argument("--depths", type=int, nargs="*", default=list(DEPTHS))
     parser.add_argument("--design", default="designs/bin_writer.json",
-                        help="design whose RTL is swept, such as designs/bin_writer_eco.json for the patched slice")
+                        help="design whose RTL is swept")
     arguments = parser.parse_args()
 
     figures = {}

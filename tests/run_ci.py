@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -60,38 +61,48 @@ def main():
     build = os.path.join(ROOT, "build")
     log_dir = os.path.join(build, "ci")
     os.makedirs(log_dir, exist_ok=True)
-    jobs = args.jobs
     partial = {"PARTIAL"}
 
-    steps = [
-        ("top-sources", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_sources", jobs,
-                                only="lock,design,bench"), partial),
-        ("slice-sources", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_sources", jobs,
-                                  only="lock,design"), partial),
-        ("eco-rtl", ["make", f"THREADS={jobs}", "eco-rtl"], None),
-        ("eco-sources", signoff("signoff/bin_slice_eco.toml", "build/signoff/ci_eco_sources", jobs,
-                                only="lock,design,bench"), partial),
+    # independent chains run side by side; the mutants and the flow take half
+    # of the threads each, the short chains a quarter; the top's early views
+    # come from the slice's placement, so the top follows the slice
+    heavy = max(1, args.jobs // 2)
+    light = max(1, args.jobs // 4)
+    chains = [
+        [("top-sources", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_sources", light,
+                                 only="lock,design,bench"), partial),
+         ("slice-sources", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_sources", light,
+                                   only="lock,design"), partial)],
+        [("queue-index", ["make", f"THREADS={light}", f"CHECK_THREADS={light}", "check-queue-index"], None),
+         ("slice-rate", ["make", f"RATE_THREADS={light}", "check-slice-rate"], None)],
+        [("slice-flow", ["make", f"THREADS={heavy}", "ci-flow"], None),
+         ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", heavy,
+                                 early="build/bin_slice/3_place.def"), partial),
+         ("top-synth", ["make", f"THREADS={heavy}", "SLICE_VIEWS=$(TOP)/views", "top-synth"], None),
+         ("top-early", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_early", heavy,
+                               early="build/bin_writer/1_synth.v"), partial)],
     ]
     if not args.skip_mutants:
-        steps.append(("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", jobs,
-                                         only="mutants"), partial))
-    steps += [
-        ("queue-index", ["make", f"THREADS={jobs}", f"CHECK_THREADS={min(jobs, 4)}", "check-queue-index"], None),
-        ("slice-flow", ["make", f"THREADS={jobs}", "ci-flow"], None),
-        ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", jobs,
-                                early="build/bin_slice/3_place.def"), partial),
-        ("top-synth", ["make", f"THREADS={jobs}", "SLICE_VIEWS=$(TOP)/views", "top-synth"], None),
-        ("top-early", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_early", jobs,
-                              early="build/bin_writer/1_synth.v"), partial),
-    ]
+        chains.append([("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", heavy,
+                                           only="mutants"), partial)])
 
-    passed = 0
-    failed = 0
-    for name, command, verdicts in steps:
-        if run(name, command, log_dir, verdicts):
-            passed += 1
-        else:
-            failed += 1
+    # the cell models and macro views are shared by several chains: build
+    # them once first
+    shared = ["build/checks/cells/asap7_cells.v", "build/lib/fakeregfile_32x46.lib", "build/lib/fakeregfile_128x64.lib"]
+    if not run("shared-inputs", ["make"] + shared, log_dir):
+        print("0 passed, 1 failed")
+        return 1
+
+    def run_chain(chain):
+        results = []
+        for name, command, verdicts in chain:
+            results.append(run(name, command, log_dir, verdicts))
+        return results
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(chains)) as pool:
+        outcomes = [result for results in pool.map(run_chain, chains) for result in results]
+    passed = outcomes.count(True) + 1
+    failed = outcomes.count(False)
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
