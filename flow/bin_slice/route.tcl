@@ -8,8 +8,12 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layer M5
 
-# global route; the kept M6 bands are blocked since the floorplan
-set_global_routing_layer_adjustment M2-M6 0.25
+# global route; the kept M6 bands are blocked since the floorplan, so M6
+# keeps a smaller reserve: the copies of lanes 2 and 3 cross the middle
+# macro column on M6 alone, and at 0.25 seven edges there were over by one
+# track that detailed routing found free
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt.congestion.rpt
 
 # repair on the global routes, at both corners
