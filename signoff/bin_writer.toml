@@ -71,8 +71,8 @@ to_ns = "top_window_to_ns"
 # generated: the bump sources below are written by the floorplan stage's grid
 # (flow/bin_writer/grid.tcl, build/bin_writer/2_floorplan.bumps.toml) and
 # copied here by make top-bumps; make top-signoff stops where they differ
-sources.VDD = [["M9", 18.365, 8.220], ["M9", 12.115, 8.220], ["M9", 5.865, 8.220], ["M9", 18.365, 108.220], ["M9", 12.115, 108.220], ["M9", 5.865, 108.220], ["M9", 18.365, 208.220], ["M9", 12.115, 208.220], ["M9", 5.865, 208.220], ["M9", 18.365, 308.220], ["M9", 12.115, 308.220], ["M9", 5.865, 308.220], ["M9", 68.365, 58.220], ["M9", 62.115, 58.220], ["M9", 55.865, 58.220], ["M9", 68.365, 158.220], ["M9", 62.115, 158.220], ["M9", 55.865, 158.220], ["M9", 68.365, 258.220], ["M9", 62.115, 258.220], ["M9", 55.865, 258.220], ["M9", 118.365, 8.220], ["M9", 112.115, 8.220], ["M9", 105.865, 8.220], ["M9", 118.365, 108.220], ["M9", 112.115, 108.220], ["M9", 105.865, 108.220], ["M9", 118.365, 208.220], ["M9", 112.115, 208.220], ["M9", 105.865, 208.220], ["M9", 118.365, 308.220], ["M9", 112.115, 308.220], ["M9", 105.865, 308.220], ["M9", 168.365, 58.220], ["M9", 162.115, 58.220], ["M9", 155.865, 58.220], ["M9", 168.365, 158.220], ["M9", 162.115, 158.220], ["M9", 155.865, 158.220], ["M9", 168.365, 258.220], ["M9", 162.115, 258.220], ["M9", 155.865, 258.220], ["M9", 218.365, 8.220], ["M9", 212.115, 8.220], ["M9", 205.865, 8.220], ["M9", 218.365, 108.220], ["M9", 212.115, 108.220], ["M9", 205.865, 108.220], ["M9", 218.365, 208.220], ["M9", 212.115, 208.220], ["M9", 205.865, 208.220], ["M9", 218.365, 308.220], ["M9", 212.115, 308.220], ["M9", 205.865, 308.220], ["M9", 268.365, 58.220], ["M9", 262.115, 58.220], ["M9", 255.865, 58.220], ["M9", 268.365, 158.220], ["M9", 262.115, 158.220], ["M9", 255.865, 158.220], ["M9", 268.365, 258.220], ["M9", 262.115, 258.220], ["M9", 255.865, 258.220], ["M9", 318.365, 8.220], ["M9", 312.115, 8.220], ["M9", 305.865, 8.220], ["M9", 318.365, 108.220], ["M9", 312.115, 108.220], ["M9", 305.865, 108.220], ["M9", 318.365, 208.220], ["M9", 312.115, 208.220], ["M9", 305.865, 208.220], ["M9", 318.365, 308.220], ["M9", 312.115, 308.220], ["M9", 305.865, 308.220], ["M9", 368.365, 58.220], ["M9", 362.115, 58.220], ["M9", 355.865, 58.220], ["M9", 368.365, 158.220], ["M9", 362.115, 158.220], ["M9", 355.865, 158.220], ["M9", 368.365, 258.220], ["M9", 362.115, 258.220], ["M9", 355.865, 258.220], ["M9", 418.365, 8.220], ["M9", 412.115, 8.220], ["M9", 405.865, 8.220], ["M9", 418.365, 108.220], ["M9", 412.115, 108.220], ["M9", 405.865, 108.220], ["M9", 418.365, 208.220], ["M9", 412.115, 208.220], ["M9", 405.865, 208.220], ["M9", 418.365, 308.220], ["M9", 412.115, 308.220], ["M9", 405.865, 308.220]]
-sources.VSS = [["M9", 21.490, 58.220], ["M9", 15.240, 58.220], ["M9", 8.990, 58.220], ["M9", 21.490, 158.220], ["M9", 15.240, 158.220], ["M9", 8.990, 158.220], ["M9", 21.490, 258.220], ["M9", 15.240, 258.220], ["M9", 8.990, 258.220], ["M9", 71.490, 8.220], ["M9", 65.240, 8.220], ["M9", 58.990, 8.220], ["M9", 71.490, 108.220], ["M9", 65.240, 108.220], ["M9", 58.990, 108.220], ["M9", 71.490, 208.220], ["M9", 65.240, 208.220], ["M9", 58.990, 208.220], ["M9", 71.490, 308.220], ["M9", 65.240, 308.220], ["M9", 58.990, 308.220], ["M9", 121.490, 58.220], ["M9", 115.240, 58.220], ["M9", 108.990, 58.220], ["M9", 121.490, 158.220], ["M9", 115.240, 158.220], ["M9", 108.990, 158.220], ["M9", 121.490, 258.220], ["M9", 115.240, 258.220], ["M9", 108.990, 258.220], ["M9", 171.490, 8.220], ["M9", 165.240, 8.220], ["M9", 158.990, 8.220], ["M9", 171.490, 108.220], ["M9", 165.240, 108.220], ["M9", 158.990, 108.220], ["M9", 171.490, 208.220], ["M9", 165.240, 208.220], ["M9", 158.990, 208.220], ["M9", 171.490, 308.220], ["M9", 165.240, 308.220], ["M9", 158.990, 308.220], ["M9", 221.490, 58.220], ["M9", 215.240, 58.220], ["M9", 208.990, 58.220], ["M9", 221.490, 158.220], ["M9", 215.240, 158.220], ["M9", 208.990, 158.220], ["M9", 221.490, 258.220], ["M9", 215.240, 258.220], ["M9", 208.990, 258.220], ["M9", 271.490, 8.220], ["M9", 265.240, 8.220], ["M9", 258.990, 8.220], ["M9", 271.490, 108.220], ["M9", 265.240, 108.220], ["M9", 258.990, 108.220], ["M9", 271.490, 208.220], ["M9", 265.240, 208.220], ["M9", 258.990, 208.220], ["M9", 271.490, 308.220], ["M9", 265.240, 308.220], ["M9", 258.990, 308.220], ["M9", 321.490, 58.220], ["M9", 315.240, 58.220], ["M9", 308.990, 58.220], ["M9", 321.490, 158.220], ["M9", 315.240, 158.220], ["M9", 308.990, 158.220], ["M9", 321.490, 258.220], ["M9", 315.240, 258.220], ["M9", 308.990, 258.220], ["M9", 371.490, 8.220], ["M9", 365.240, 8.220], ["M9", 358.990, 8.220], ["M9", 371.490, 108.220], ["M9", 365.240, 108.220], ["M9", 358.990, 108.220], ["M9", 371.490, 208.220], ["M9", 365.240, 208.220], ["M9", 358.990, 208.220], ["M9", 371.490, 308.220], ["M9", 365.240, 308.220], ["M9", 358.990, 308.220], ["M9", 421.490, 58.220], ["M9", 415.240, 58.220], ["M9", 408.990, 58.220], ["M9", 421.490, 158.220], ["M9", 415.240, 158.220], ["M9", 408.990, 158.220], ["M9", 421.490, 258.220], ["M9", 415.240, 258.220], ["M9", 408.990, 258.220]]
+sources.VDD = [["M9", 17.881, 27.930], ["M9", 11.631, 27.930], ["M9", 5.381, 27.930], ["M9", 17.881, 127.930], ["M9", 11.631, 127.930], ["M9", 5.381, 127.930], ["M9", 17.881, 227.930], ["M9", 11.631, 227.930], ["M9", 5.381, 227.930], ["M9", 17.881, 327.930], ["M9", 11.631, 327.930], ["M9", 5.381, 327.930], ["M9", 67.881, 77.930], ["M9", 61.631, 77.930], ["M9", 55.381, 77.930], ["M9", 67.881, 177.930], ["M9", 61.631, 177.930], ["M9", 55.381, 177.930], ["M9", 67.881, 277.930], ["M9", 61.631, 277.930], ["M9", 55.381, 277.930], ["M9", 117.881, 27.930], ["M9", 111.631, 27.930], ["M9", 105.381, 27.930], ["M9", 117.881, 127.930], ["M9", 111.631, 127.930], ["M9", 105.381, 127.930], ["M9", 117.881, 227.930], ["M9", 111.631, 227.930], ["M9", 105.381, 227.930], ["M9", 117.881, 327.930], ["M9", 111.631, 327.930], ["M9", 105.381, 327.930], ["M9", 167.881, 77.930], ["M9", 161.631, 77.930], ["M9", 155.381, 77.930], ["M9", 167.881, 177.930], ["M9", 161.631, 177.930], ["M9", 155.381, 177.930], ["M9", 167.881, 277.930], ["M9", 161.631, 277.930], ["M9", 155.381, 277.930], ["M9", 217.881, 27.930], ["M9", 211.631, 27.930], ["M9", 205.381, 27.930], ["M9", 217.881, 127.930], ["M9", 211.631, 127.930], ["M9", 205.381, 127.930], ["M9", 217.881, 227.930], ["M9", 211.631, 227.930], ["M9", 205.381, 227.930], ["M9", 217.881, 327.930], ["M9", 211.631, 327.930], ["M9", 205.381, 327.930], ["M9", 267.881, 77.930], ["M9", 261.631, 77.930], ["M9", 255.381, 77.930], ["M9", 267.881, 177.930], ["M9", 261.631, 177.930], ["M9", 255.381, 177.930], ["M9", 267.881, 277.930], ["M9", 261.631, 277.930], ["M9", 255.381, 277.930], ["M9", 317.881, 27.930], ["M9", 311.631, 27.930], ["M9", 305.381, 27.930], ["M9", 317.881, 127.930], ["M9", 311.631, 127.930], ["M9", 305.381, 127.930], ["M9", 317.881, 227.930], ["M9", 311.631, 227.930], ["M9", 305.381, 227.930], ["M9", 317.881, 327.930], ["M9", 311.631, 327.930], ["M9", 305.381, 327.930], ["M9", 367.881, 77.930], ["M9", 361.631, 77.930], ["M9", 355.381, 77.930], ["M9", 367.881, 177.930], ["M9", 361.631, 177.930], ["M9", 355.381, 177.930], ["M9", 367.881, 277.930], ["M9", 361.631, 277.930], ["M9", 355.381, 277.930], ["M9", 417.881, 27.930], ["M9", 411.631, 27.930], ["M9", 405.381, 27.930], ["M9", 417.881, 127.930], ["M9", 411.631, 127.930], ["M9", 405.381, 127.930], ["M9", 417.881, 227.930], ["M9", 411.631, 227.930], ["M9", 405.381, 227.930], ["M9", 417.881, 327.930], ["M9", 411.631, 327.930], ["M9", 405.381, 327.930], ["M9", 467.881, 77.930], ["M9", 461.631, 77.930], ["M9", 455.381, 77.930], ["M9", 467.881, 177.930], ["M9", 461.631, 177.930], ["M9", 455.381, 177.930], ["M9", 467.881, 277.930], ["M9", 461.631, 277.930], ["M9", 455.381, 277.930]]
+sources.VSS = [["M9", 21.006, 77.930], ["M9", 14.756, 77.930], ["M9", 8.506, 77.930], ["M9", 21.006, 177.930], ["M9", 14.756, 177.930], ["M9", 8.506, 177.930], ["M9", 21.006, 277.930], ["M9", 14.756, 277.930], ["M9", 8.506, 277.930], ["M9", 71.006, 27.930], ["M9", 64.756, 27.930], ["M9", 58.506, 27.930], ["M9", 71.006, 127.930], ["M9", 64.756, 127.930], ["M9", 58.506, 127.930], ["M9", 71.006, 227.930], ["M9", 64.756, 227.930], ["M9", 58.506, 227.930], ["M9", 71.006, 327.930], ["M9", 64.756, 327.930], ["M9", 58.506, 327.930], ["M9", 121.006, 77.930], ["M9", 114.756, 77.930], ["M9", 108.506, 77.930], ["M9", 121.006, 177.930], ["M9", 114.756, 177.930], ["M9", 108.506, 177.930], ["M9", 121.006, 277.930], ["M9", 114.756, 277.930], ["M9", 108.506, 277.930], ["M9", 171.006, 27.930], ["M9", 164.756, 27.930], ["M9", 158.506, 27.930], ["M9", 171.006, 127.930], ["M9", 164.756, 127.930], ["M9", 158.506, 127.930], ["M9", 171.006, 227.930], ["M9", 164.756, 227.930], ["M9", 158.506, 227.930], ["M9", 171.006, 327.930], ["M9", 164.756, 327.930], ["M9", 158.506, 327.930], ["M9", 221.006, 77.930], ["M9", 214.756, 77.930], ["M9", 208.506, 77.930], ["M9", 221.006, 177.930], ["M9", 214.756, 177.930], ["M9", 208.506, 177.930], ["M9", 221.006, 277.930], ["M9", 214.756, 277.930], ["M9", 208.506, 277.930], ["M9", 271.006, 27.930], ["M9", 264.756, 27.930], ["M9", 258.506, 27.930], ["M9", 271.006, 127.930], ["M9", 264.756, 127.930], ["M9", 258.506, 127.930], ["M9", 271.006, 227.930], ["M9", 264.756, 227.930], ["M9", 258.506, 227.930], ["M9", 271.006, 327.930], ["M9", 264.756, 327.930], ["M9", 258.506, 327.930], ["M9", 321.006, 77.930], ["M9", 314.756, 77.930], ["M9", 308.506, 77.930], ["M9", 321.006, 177.930], ["M9", 314.756, 177.930], ["M9", 308.506, 177.930], ["M9", 321.006, 277.930], ["M9", 314.756, 277.930], ["M9", 308.506, 277.930], ["M9", 371.006, 27.930], ["M9", 364.756, 27.930], ["M9", 358.506, 27.930], ["M9", 371.006, 127.930], ["M9", 364.756, 127.930], ["M9", 358.506, 127.930], ["M9", 371.006, 227.930], ["M9", 364.756, 227.930], ["M9", 358.506, 227.930], ["M9", 371.006, 327.930], ["M9", 364.756, 327.930], ["M9", 358.506, 327.930], ["M9", 421.006, 77.930], ["M9", 414.756, 77.930], ["M9", 408.506, 77.930], ["M9", 421.006, 177.930], ["M9", 414.756, 177.930], ["M9", 408.506, 177.930], ["M9", 421.006, 277.930], ["M9", 414.756, 277.930], ["M9", 408.506, 277.930], ["M9", 471.006, 27.930], ["M9", 464.756, 27.930], ["M9", 458.506, 27.930], ["M9", 471.006, 127.930], ["M9", 464.756, 127.930], ["M9", 458.506, 127.930], ["M9", 471.006, 227.930], ["M9", 464.756, 227.930], ["M9", 458.506, 227.930], ["M9", 471.006, 327.930], ["M9", 464.756, 327.930], ["M9", 458.506, 327.930]]
 
 [[inserted]]
 hold = { scan_en = 0 }
