@@ -84,16 +84,18 @@ set_io_pin_constraint -pin_names [get_ports {axi_*}] -region top:0-$north_end
 set_io_pin_constraint -pin_names [get_ports {prim_* ctl_* test_mode scan_* clk_ctl clk_test rst_*}] -region left:*
 set trunk_y [expr {$south_row + $slice_height + $row_channel / 2}]
 place_pin -pin_name clk_core -layer M6 -location [list 0 $trunk_y] -force_to_die_boundary
-# Pins keep a quarter micron apart. At the least spacing the control port's
+# Pins keep half a micron apart. At the least spacing the control port's
 # pins, about 110, stood within 7 um of the west edge at the row channel,
-# and their wires crowded the strip's M2 and M4 there.
+# and their wires crowded the strip's M2 and M4 there; a quarter micron
+# still left two single-track overflows among port wires beside the larger
+# die's clock entry.
 # No other pin stands within 8 um of the core clock's entry: the clock's
 # root and the strip's first clock buffers stand there, at the row channel,
 # and with port pins beside them the top's last global-route overflows were
 # single tracks among port wires and clock nets (x 10 to 11 um, y 151 to
 # 159 um).
 set clock_entry_keep 8.0
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.25 \
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.5 \
     -exclude [format "left:%.2f-%.2f" [expr {$trunk_y - $clock_entry_keep}] [expr {$trunk_y + $clock_entry_keep}]]
 
 source [file join [file dirname [info script]] grid.tcl]
