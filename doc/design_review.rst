@@ -232,3 +232,84 @@ Not checked by the review: synthesis, timing, equivalence, gate-level
 simulation and scan of the ECO (those are in ``runs/eco.rst``), a proof of
 the new rule, two staging slots, other queue depths, and ``fl_starve``
 raised outside a flush.
+
+Review of the staging storage of revision 2.0
+---------------------------------------------
+
+The six staging slots of revision 2.0, the slot accounting folded into the
+RTL, and the derived slice outline and top die were reviewed against the
+specification and the change alone. Nine cases were worked through the RTL
+cycle by cycle: a burst of completions in one lane with every slot taken and
+completions in all four lanes in one cycle, a bin completing a group with
+further requests in flight, a flush with every slot taken and a hand-off
+with no spare, a core reset in the middle of a copy, the bin-state loop's
+forwarding with the write-stage count in the same cycle, scan and clock
+gating of the new registers, the slice outline, the top die, and the virus
+power against the IR split. A slice-level stress bench of four lanes and the
+drain, with models of the macros and of the walker, checked every drained
+group halfword by halfword against the group-buffer writes (718 runs,
+including 82 mid-copy resets, 24 flushes with all 24 slots taken, and a soak
+of about 120,000 groups). Two deliberate faults in ``group_drain`` were
+caught there. No fault was found in the RTL. The findings concern the
+floorplan figures and their description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The floorplan counts each lane's logic by instance name, but gates lose
+       their names in synthesis, so the area between the macro columns was
+       given 1,269 um2, less than the registers of lanes 2 and 3 alone after
+       scan (1,732 um2). Taken at face value, that region would start near
+       72%.
+     - Medium
+     - The placer does not keep the split: the placed slice holds 52.0% west
+       of the middle column and 49.0% between the columns. A split in
+       proportion to each lane's registers moved the middle column one strap
+       pitch west and raised the global-route overflow from 3 to 5 edges,
+       so it was not kept (*Staging storage of revision 2.0*).
+     - slice placement, ``runs/revision2.rst``
+   * - 22
+     - The queue depth of the reviewed files was still 12.
+     - Low
+     - The depth of 8 is a later commit of the revision. The four chains at
+       depth 8 are listed in the scan check.
+     - ``make check-scan``
+   * - 23
+     - The cell area of the outline (5,149.6 um2) did not follow from the
+       synthesis report (6,580 um2).
+     - Low
+     - The synthesis report includes the eight register files (1,532.2 um2),
+       which the derivation counts on their own line (section Floorplan of
+       the plan).
+     - floorplan check, start utilization
+   * - 24
+     - The sizes leave the specification's estimates: about 29,700 cells a
+       slice against about 25,000.
+     - Low
+     - The figures and their cause stand in the plan's cell counts and in
+       the README's targets table.
+     - clean run, cell counts
+   * - 25
+     - 26 kept M6 bands of 32 tracks every 96 need 155.65 um, more than the
+       slice's height.
+     - Low
+     - The last band ends at the die's north edge, with 21 tracks. The 647
+       wires that cross the first column need 80% of the kept tracks.
+     - slice LEF, top global route
+
+Two notes need no change. The check that ``SLOTS`` lies between 1 and 7 runs
+in simulation only, and ``STAGING_SLOTS`` is fixed at 6 in the slice. The
+stress bench's own rates are not comparable with the rate cases, and the
+review did not reproduce those.
+
+Not checked by the review: the walker, queue, free list, BIST and top RTL,
+static timing, synthesis, placement, power and IR drop (the power and drop
+in case 9 are a proportional bound of 0.28% in the slice and 0.87% at the
+top), and scan stitching.

@@ -520,16 +520,13 @@ Limits
 ``prim_ready`` stays high at one primitive a cycle for boxes up to 13 bins
 wide and one row tall, repeated, alternating or rotating over four rows
 (``peak`` run of the bench, 1000 primitives per 1,000 cycles). Boxes that
-rotate over several rows of one slice fall below that, because several bins
-of a lane reach the ends of their groups within a few cycles of each other.
-The lane then holds the walker while the bins that can complete outnumber
-its free staging slots (three a lane), and the slots free only as each
-group is copied from the group buffer and sent on the drain link. The hold
-counts a request in the write stage that is alone in its bin by its own
-completion, and counts a slot as free in the cycle of its second flit. The
-slice-level rotation cases (``make check-slice-rate``) give 808 to 951
-primitives per 1,000 cycles with release 1.1, and 777 to 921 with release
-1.0 (``runs/depth.rst``, Rotation over several rows at slice level). More
-drain credits hardly change these figures; more staging slots would. The rotating ``peak`` pattern also needs the shipping
-``PRIM_QUEUE_DEPTH`` of 12, and gives 902 at depth 4 and 960 at depth 8
-(``tests/depth_sweep.py``).
+rotate over several rows of one slice bring several bins of a lane to the
+ends of their groups within a few cycles of each other. Each lane has six
+staging slots for such bursts, and the slice-level rotation cases (``make
+check-slice-rate``) give 991 to 1,000 primitives per 1,000 cycles. A lane
+holds the walker only while the bins that can complete outnumber its free
+slots. The hold counts a request in the write stage that is alone in its bin
+by its own completion, and counts a slot as free in the cycle of its second
+flit. The shipping ``PRIM_QUEUE_DEPTH`` is 8. The ``peak`` pattern gives 1000
+at depths 4, 8 and 12 (``tests/depth_sweep.py``), and the slice-level
+rotation cases need 8 (987 at depth 4).

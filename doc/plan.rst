@@ -331,33 +331,53 @@ the slot two cycles after the read.
 Staging queue
 ~~~~~~~~~~~~~
 
-Each lane has a ring of three staging slots of 256 bits, with the group
+Each lane has a ring of six staging slots of 256 bits, with the group
 address and the halfword mask. A slot is freed with the second flit of its
-group. Two slots gave 930 to 963 primitives per 1,000 cycles on alternating
-boxes, and three give every phase of the ``peak`` run at least 990 (the
-bench's ``peak`` run in both sign-off runs). Rotations over several rows with
-many bins in step stay below 990 with three slots (897 for five x offsets over
-three rows in the first slice-level run of the RTL, 896 to 919 in the later
-runs of *Primitive queue depth*, section Rotation over several rows at slice
-level). Several bins of a lane reach the ends of their groups within a few
-cycles of each other, and the lane holds the walker while the bins that can
-complete outnumber its free slots, which free only as each group is copied
-from the group buffer and sent. Three or four drain credits in place of two
-gain only 1 to 6 primitives per 1,000, so the link's credit loop is not the
-main limit. Those patterns are not part of the ``peak`` run, and they stand as
-a weakness in *Binning list writer: ports and registers*, section Limits.
+group. Each 64-bit word of a slot has its own clock gate, opened only in the
+cycle in which the word's read data lands, so an idle slot draws no clock
+power beyond its gate.
 
-Release 1.1 changes the slice by a functional ECO (``eco/``) that counts the
-write stage exactly, frees a slot in the cycle of its second flit and starts
-the first flit as word 3 lands. The slice-level rotation cases then give 808
-to 951 primitives per 1,000 cycles, against 777 to 921 before (*Primitive
-queue depth*, section Rotation over several rows at slice level). The cause
-that remains is storage. A lane's bursts of completions need up to six slots,
-and each copy takes four reads on the lane's one read port. With eight slots
-a lane the four rotations gave 999 and 1000 in a scratch simulation. An ECO
-of the routed slice cannot add slots: a fourth slot in every lane is about
-1,160 registers (256 data bits and the slot's state, four times), 16% of the
-slice's 7,282, with their clock gates, scan and place beside the macros.
+Several bins of a lane can reach the ends of their groups within a few
+cycles of each other when boxes rotate over several rows, and the lane holds
+the walker while the bins that can complete outnumber its free slots. Each
+copy takes four reads on the lane's one read port, so a burst of completions
+waits for the port. The slice-level rotation cases (``make
+check-slice-rate``) set the slot count:
+
+.. list-table:: Slice-level rotation cases against staging slots a lane
+   :header-rows: 1
+
+   * - Slots a lane
+     - Lowest case
+     - Cases below 990
+   * - 3
+     - 808
+     - 6 of 7
+   * - 4
+     - 954
+     - 2 of 7
+   * - 5
+     - 975
+     - 2 of 7
+   * - 6
+     - 991
+     - none
+
+The figures are primitives per 1,000 cycles, with the slot accounting of
+section Holds at issue. Six slots were run at the shipping queue depth of 8,
+the others at 12 (*Functional ECO of the slice* and *Staging storage of
+revision 2.0*, in runs/). With six slots the seven cases give 991 to 1,000.
+
+A pool of slots shared by the four lanes was considered and not chosen. With
+seven slots a lane, the four lanes together held at most 21 to 27 groups at
+once in the seven cases, and with six slots 17 to 24, so a shared pool that
+holds the rate saves little storage. It would also need the four lanes' possible
+completions summed against one free count in the cycle of the hold, and a
+four-way input select on every pooled word.
+
+Six slots add 12 slots of 290 bits to the slice, about 3,500 registers, with
+48 clock gates. The slice grows from 21,195 to about 29,600 cells after
+synthesis, and its outline grows with it (section Floorplan).
 
 Drain link
 ~~~~~~~~~~
@@ -501,11 +521,34 @@ With the cell area of the original plan alone (3,500 um2) the same steps give
 about 78 by 124 um. Each staging slot added to every lane costs about 420 um2
 of cells and about 3 um of slice width.
 
-The frozen RTL synthesizes to 21,195 cells. The outline derived from it is
-85.212 by 135.000 um (11,504 um2), a little smaller than the estimate. After
-layout the slice holds 26,283 placed cells with 4,558 um2 of cell area beside
-1,532 um2 of register files, and its utilization is 55.8% (*Release
-sign-off*).
+The frozen RTL synthesized to 21,195 cells and gave an outline of 85.212 by
+135.000 um (11,504 um2). Revision 2.0, with six staging slots a lane and a
+primitive queue of depth 8, synthesizes to 29,689 cells, and the floorplan
+script derives its outline from that netlist as follows.
+
+.. list-table:: Slice outline of revision 2.0 (first synthesis)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell area after synthesis
+     - 5,149.6 um2
+   * - growth from the scan flops
+     - 775.9 um2
+   * - register files (eight)
+     - 1,532.2 um2
+   * - tap cells (3,335)
+     - 48.6 um2
+   * - core area at 52%
+     - 14,435 um2
+   * - core at 1.6 to 1, on the site and row grid
+     - 95.310 x 152.550 um
+   * - die, with a core margin of 1.08 um
+     - 97.470 x 154.710 um (15,080 um2)
+
+The slice is 12.3 um wider and 19.7 um taller than the frozen one. The macro
+columns keep their height of 100.8 um, so the rows north and south of them
+grow from about 16 to 25.9 um.
 
 The ports and the queue, walker, free list and drain link sit in a band along
 the west edge. The eight macros stand in two columns, each with two lanes (two
@@ -568,27 +611,40 @@ route*, in runs/).
 Outlines as built
 ~~~~~~~~~~~~~~~~~
 
-The floorplan scripts derive both outlines from the synthesized netlists. The
-figures below are those of the frozen RTL, and the limits can take them as
-fixed outlines. Both levels keep a core margin of 1.08 um on every side.
+The floorplan scripts derive both outlines from the synthesized netlists.
+The top's core is the strip of 20.034 um, four columns of a channel and a
+slice, and a margin of 16.2 um on the east, and two rows of slices with a
+margin of 16.2 um north and south and a channel of 11.88 um between them.
+Both levels keep a core margin of 1.08 um on every side.
 
-.. list-table:: Outlines of the frozen RTL
+.. list-table:: Outlines of revision 2.0 and of the frozen RTL
    :header-rows: 1
 
    * - Item
-     - Value (um)
+     - Revision 2.0 (um)
+     - Frozen RTL (um)
    * - ``bin_slice`` die
+     - 97.470 x 154.710
      - 85.212 x 135.000
    * - ``bin_writer`` die
+     - 476.226 x 355.860
      - 427.194 x 316.440
    * - slice origins, x (columns 0 to 3)
+     - 33.102, 142.560, 252.018, 361.476
      - 33.102, 130.302, 227.502, 324.702
    * - slice origins, y (south and north row)
+     - 17.280, 183.872
      - 17.280, 164.160
    * - channel west of each slice of columns 1 to 3
      - 11.988
+     - 11.988
    * - channel between the rows
+     - 11.882
      - 11.880
+
+The die of revision 2.0 is 169,470 um2, against 135,181 um2 for the frozen
+design. The outline goals of the limits held the frozen figures, and they
+are to return with these.
 
 .. list-table:: Wires crossing the first column of a row
    :header-rows: 1
@@ -605,8 +661,8 @@ fixed outlines. Both levels keep a core margin of 1.08 um on every side.
    * - total
      - 647
 
-A slice 142 um tall has 2,220 M6 tracks at the 0.064 um pitch, of which 740
-are kept. The crossing uses about 87% of them. The channel between the rows
+A slice 154.7 um tall has 2,417 M6 tracks at the 0.064 um pitch, of which 806
+are kept (740 at the planned 142 um). The crossing uses about 80% of them. The channel between the rows
 adds 156 tracks that the two rows share. At the original height of 124 um only
 646 tracks are kept and the crossing needs the channel as well. This crossing
 is the top's main congestion risk.
