@@ -70,3 +70,11 @@ top = "slice_rate_tb"
 files = ["tb/slice_rate_tb.sv"]
 plusargs = ["+case=step4_rows3", "+case=step3_rows3", "+case=step4_rows2", "+case=step3_rows2",
             "+case=lanes_in_step", "+case=lane0_in_step", "+case=repeated"]
+
+# the same cases with the drain credits held back in bursts, so that the
+# staging slots fill and the holds at issue bind
+[[extra_bench]]
+top = "slice_stall_tb"
+files = ["tb/slice_rate_tb.sv", "tb/slice_stall_tb.sv"]
+plusargs = ["+case=step4_rows3", "+case=step3_rows3", "+case=step4_rows2", "+case=step3_rows2",
+            "+case=lanes_in_step", "+case=lane0_in_step", "+case=repeated"]
