@@ -63,9 +63,12 @@ def main():
     os.makedirs(log_dir, exist_ok=True)
     partial = {"PARTIAL"}
 
-    # independent chains run side by side; the mutants and the flow take half
-    # of the threads each, the short chains a quarter; the top's early views
-    # come from the slice's placement, so the top follows the slice
+    # independent chains run side by side; the mutants, the longest step,
+    # take three quarters of the threads, the flow half and the short chains
+    # a quarter, since the short chains end within the mutants' first third;
+    # the top's early views come from the slice's placement, so the top
+    # follows the slice
+    longest = max(1, args.jobs * 3 // 4)
     heavy = max(1, args.jobs // 2)
     light = max(1, args.jobs // 4)
     chains = [
@@ -83,7 +86,7 @@ def main():
                                early="build/bin_writer/1_synth.v"), partial)],
     ]
     if not args.skip_mutants:
-        chains.append([("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", heavy,
+        chains.append([("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", longest,
                                            only="mutants"), partial)])
 
     # the cell models and macro views are shared by several chains: build
