@@ -476,3 +476,73 @@ Only the ``design``, ``lock``, ``bench`` and ``mutants`` checks were run
 with the changed resets run. Coverage and the gate-level runs of ``gatesim``
 on both netlists, which repeat every bench run from random and all-ones
 starts, were not run with it.
+
+Revision 2.0
+------------
+
+The slice's draw in the clean run of revision 2.0 (``make signoff`` at
+commit 3651aa7, *Sign-off of revision 2.0*) caught 26 of 30 mutants and 18 of
+20 in control logic, with three and two more proved equivalent by the check.
+The draw is made anew on the changed RTL, so its numbers differ from those
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Reading
+   * - 15
+     - ``bin_lane.sv:205``, bit 36 of ``write_state`` inverted in the
+       first-write compare of lane 1
+     - slice 14 above, unchanged
+   * - 16
+     - ``bin_lane.sv:150``, reset value of ``read_addr`` in lane 0
+     - slice 15 above, unchanged
+   * - 30
+     - ``bin_lane.sv:220``, ``append & !use_delta`` stuck at 1 in lane 3
+     - slice 31 above, unchanged
+   * - 32
+     - ``bin_lane.sv:445``, one same-bin compare of lane 1's hold check
+       stuck at 0
+     - new, not caught and not argued
+   * - 99
+     - ``group_drain.sv:191``, reset input of the clock gate of word 1 of
+       slot 3 in lane 3 held inactive
+     - as slice 96 above: the word has no reset of its own and is read only
+       after its read data has landed
+   * - 110
+     - ``group_drain.sv:104``, the ring term of the pending choice stuck at
+       1 for one step and slot
+     - the term changes only which slot's unread word is read next; every
+       word is still read, and the urgent rule reads a word that a later
+       write is about to reach in that cycle (see below)
+
+Survivor 32 removes one of the 25 same-bin compares of lane 1, so the hold
+can count one request fewer for a bin and admit a completion for which no
+slot is free. It can show only when a ring is full. The rate cases seldom
+fill a ring of six, so ``tb/slice_stall_tb.sv`` was added: it runs the
+seven rotation cases with the drain credits held for 60 of every 160 cycles,
+which lowers the rate to about 860 and fills the rings. With every compare
+of lane 1 removed, that bench fails ``step4_rows3`` with wrong lists, and
+the rate bench passes all seven cases. The single compare of the draw was
+not caught by it (``signoff run signoff/bin_slice.toml --only mutants``,
+and again in the clean run). Mutant 32 stays a listed miss. Which of the 25
+compares the check mutated was not traced, and no stimulus aimed at it was
+written.
+
+The extra benches caught no mutant beyond the design's own bench in this
+draw: the check gives 86.7% and 90.0% for the own bench alone too.
+
+The top's draw in the same run caught 26 of 30 and 18 of 20, with one and
+two more proved equivalent. Survivors 9 (the clamp of ``x0``), 25 (a level
+bit of slice 1, lane 0), 93 (the reset input of a write-buffer clock gate)
+and 105 (``write_span`` without reset) are the kinds of top 10, 24, 93 and
+104 above, with the same readings. Survivors 19 and 20 change the ring terms
+of the pending choice in one slice (``group_drain.sv:79`` and ``:104``), as
+slice survivor 110 does. These three change only which slot's unread word
+the read port takes next. Every such word is still read, one a cycle, and a
+word that a later group's write is about to reach is read by the separate
+urgent rule in that cycle, so the order can delay a group's first flit but
+never change its words. They were simulated only in the check's own runs.
+

@@ -355,3 +355,77 @@ named in the last column give the paths, causes and fixes.
      - 0 in the sampled windows
      - 
      - ``release11_signoff.rst``
+   * - revision 2.0, six slots a lane: slot sweep of 5, 6 and 7 slots in
+       scratch copies, then the depth sweep at 4, 8 and 12
+     - slice, top bench
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``revision2.rst``
+   * - revision 2.0, first layout (commit 5324559)
+     - slice
+     - GDS (flow)
+     - +35.8 / 0
+     - +10.3
+     - 12, then 7 after repair
+     - router clean
+     - 15,080 die
+     - ``revision2.rst``
+   * - nine tries on the slice's global route, each in its own checkout
+     - slice
+     - global route
+     - 
+     - 
+     - 2,904 nets across (fence) to 3
+     - 
+     - 
+     - ``revision2.rst``
+   * - M6 reserve 0.15 (commit 5970d34)
+     - slice
+     - GDS (flow)
+     - +37.3 / 0
+     - +11.7
+     - 4, then 3 after repair
+     - router clean
+     - 15,080 die
+     - ``revision2.rst``
+   * - top on the larger slice (commit 8c02d9f)
+     - top
+     - GDS (flow)
+     - +40.3 / 0 after the routed ECO stage (-23.1 at global route)
+     - +10.45
+     - 2 after repair
+     - router clean
+     - 169,470 die
+     - ``revision2_signoff.rst``
+   * - top pins half a micron apart (commit 662a378)
+     - top
+     - GDS (flow)
+     - +40.0 / 0 after the routed ECO stage
+     - +10.1
+     - 0 at global route, 1 in the ECO stage's incremental route
+     - router clean
+     - 169,470 die
+     - ``revision2_signoff.rst``
+   * - whole sign-off of the slice in the working build (commit 8c02d9f)
+     - slice
+     - sign-off: SIGNOFF FAIL in ``record`` alone, against the frozen
+       design's recorded figures
+     - +45.5
+     - +10.3
+     - 
+     - 0 in the sampled windows
+     - 
+     - ``revision2_signoff.rst``
+   * - mutants of the slice with the stall bench (``--only mutants``)
+     - slice
+     - sign-off, mutants alone: 26 of 30, 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``

@@ -1,27 +1,27 @@
 name,figure,value
 bin_slice,bench_beats_per_kcycle,995
-bin_slice,bench_cycles,4255
+bin_slice,bench_cycles,4259
 bin_slice,bench_peak_pattern1_prims_per_kcycle,1000
 bin_slice,bench_peak_pattern2_prims_per_kcycle,1000
 bin_slice,bench_peak_pattern3_prims_per_kcycle,1000
 bin_slice,bench_peak_prims_per_kcycle,1000
-bin_slice,bench_slice_prims_per_kcycle,937
+bin_slice,bench_slice_prims_per_kcycle,927
 bin_slice,bench_slice_window_from_ns,149
-bin_slice,bench_slice_window_to_ns,601
-bin_slice,bench_top_window_from_ns,712
-bin_slice,bench_top_window_to_ns,3359
-bin_slice,cell_area_um2,4557.52
-bin_slice,core_area_um2,11032.6
-bin_slice,die_area_um2,11503.6
+bin_slice,bench_slice_window_to_ns,606
+bin_slice,bench_top_window_from_ns,716
+bin_slice,bench_top_window_to_ns,3249
+bin_slice,cell_area_um2,6552.44
+bin_slice,core_area_um2,14539.5
+bin_slice,die_area_um2,15079.6
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,6
-bin_slice,hold_slack_ns,0.010654
+bin_slice,hold_slack_ns,0.010309
 bin_slice,period_ns,1.176
-bin_slice,power_mw,21.9212
-bin_slice,setup_slack_ns,0.05752
-bin_slice,synth_cells,21195
-bin_slice,timed_endpoints,46968
-bin_slice,wire_length_um,183139
+bin_slice,power_mw,23.2476
+bin_slice,setup_slack_ns,0.045531
+bin_slice,synth_cells,29681
+bin_slice,timed_endpoints,67272
+bin_slice,wire_length_um,253007
 bin_slice-eco,bench_beats_per_kcycle,995
 bin_slice-eco,bench_cycles,4253
 bin_slice-eco,bench_peak_pattern1_prims_per_kcycle,1000
@@ -46,29 +46,29 @@ bin_slice-eco,synth_cells,21285
 bin_slice-eco,timed_endpoints,46968
 bin_slice-eco,wire_length_um,184128
 bin_writer,bench_beats_per_kcycle,995
-bin_writer,bench_cycles,4255
+bin_writer,bench_cycles,4259
 bin_writer,bench_peak_pattern1_prims_per_kcycle,1000
 bin_writer,bench_peak_pattern2_prims_per_kcycle,1000
 bin_writer,bench_peak_pattern3_prims_per_kcycle,1000
 bin_writer,bench_peak_prims_per_kcycle,1000
-bin_writer,bench_slice_prims_per_kcycle,937
+bin_writer,bench_slice_prims_per_kcycle,927
 bin_writer,bench_slice_window_from_ns,149
-bin_writer,bench_slice_window_to_ns,601
-bin_writer,bench_top_window_from_ns,712
-bin_writer,bench_top_window_to_ns,3359
-bin_writer,cell_area_um2,3708.7
-bin_writer,core_area_um2,133580
-bin_writer,die_area_um2,135181
+bin_writer,bench_slice_window_to_ns,606
+bin_writer,bench_top_window_from_ns,716
+bin_writer,bench_top_window_to_ns,3249
+bin_writer,cell_area_um2,3632.81
+bin_writer,core_area_um2,167677
+bin_writer,die_area_um2,169470
 bin_writer,excepted_endpoints,2544
 bin_writer,exceptions,12
-bin_writer,hold_slack_ns,0.010314
+bin_writer,hold_slack_ns,0.009979
 bin_writer,max_delays_ns,7.5
 bin_writer,period_ns,1.176
-bin_writer,power_mw,180.533
-bin_writer,setup_slack_ns,0.048902
-bin_writer,synth_cells,11917
+bin_writer,power_mw,191.13
+bin_writer,setup_slack_ns,0.04214
+bin_writer,synth_cells,11878
 bin_writer,timed_endpoints,38478
-bin_writer,wire_length_um,731480
+bin_writer,wire_length_um,766884
 bin_writer-eco,bench_beats_per_kcycle,995
 bin_writer-eco,bench_cycles,4253
 bin_writer-eco,bench_peak_pattern1_prims_per_kcycle,1000
