@@ -787,16 +787,18 @@ credit counter. A credit spent in one cycle can be spent again five cycles
 later, and one primitive a cycle needs five credits. The input register holds
 a primitive like a queue entry, and the slice grants ``PRIM_QUEUE_DEPTH + 1``
 credits, which is five at the smallest legal depth of 4. The credits above five
-(eight at the shipping depth of 12) let the top keep sending while a slice
+(four at the shipping depth of 8) let the top keep sending while a slice
 holds for a few cycles. The depth is fixed from the first synthesis's cell count, and
 ``tests/depth_sweep.py`` checks the peak pattern at depths 4, 8 and 12, because
 the sign-off bench cannot override parameters.
 
-The rotating phase of ``peak`` gives 902, 960 and 1,000 primitives per 1,000
-cycles at depths 4, 8 and 12. At the two smaller depths the north slices'
-walkers hold while all eight slices contend for the port, and the queue fills
-before the drain credits return (*Primitive queue depth*, section Where the
-queue fills). The shipping depth is therefore 12.
+With three staging slots a lane, the rotating phase of ``peak`` gave 902,
+960 and 1,000 primitives per 1,000 cycles at depths 4, 8 and 12, because the
+north slices' walkers held for slots while all eight slices contended for
+the port (*Primitive queue depth*, section Where the queue fills). With six
+slots every depth gives 1,000, and the slice-level rotation cases give 987
+at depth 4 and at least 991 at 8 (*Staging storage of revision 2.0*). The
+shipping depth is therefore 8, the smallest that holds both rates.
 
 IR drop
 ~~~~~~~
@@ -867,6 +869,13 @@ twice each level's estimate (50,000 and 26,000) as a ceiling on synthesis, not
 as a new estimate, and nothing in the design comes near it. The measured
 counts stand beside the estimates in the measured results below.
 
+Revision 2.0 leaves the estimates: its slice synthesizes to 29,681 cells
+and places 36,518, and the block places 312,272 cells (8 x 36,518 and the
+top's 20,128), 47% over the estimate. The cause is the six staging slots,
+about 3,500 registers a slice with their clock gates, select and hold
+buffers, which the slice-level rates need (section Staging queue). The
+queue depth moves the slice by less than 1% (29,713 cells at depth 12).
+
 Other targets
 ~~~~~~~~~~~~~
 
@@ -883,26 +892,39 @@ Measured results
 
    * - Figure
      - Target
-     - Result (release runs and checks)
+     - Release 1.0 (release runs and checks)
+     - Revision 2.0 (clean run and own checks)
    * - ``beats_per_kcycle`` (``workload``)
      - 990 or more
+     - 995
      - 995
    * - ``peak_prims_per_kcycle`` (``peak``, lowest phase)
      - 990 or more
      - 1000
+     - 1000
+   * - slice-level rotation cases, lowest
+     - 990 or more
+     - 777
+     - 991
    * - cells of a slice, of the top
      - about 25,000 and 13,000 planned
      - 21,195 and 11,917 synthesized, 26,283 and 19,336 placed, 229,600 placed
        in all
+     - 29,681 and 11,878 synthesized, 36,518 and 20,128 placed, 312,272
+       placed in all
    * - setup WNS, both levels, every mode
      - 0 or better
      - slice +57.5 ps, top +58.7 ps, flat +14.6 ps
+     - slice +45.5 ps, top +42.1 ps, flat +36.5 ps
    * - skew inside a slice, across the hierarchy
      - 80 ps, 100 ps
      - 39.3 ps (slice's run), 77.9 ps (flat, SS), 42.1 ps in a slice (flat)
+     - 47.5 ps (slice's run), 90.9 ps (flat, SS), 52.7 ps in a slice (flat)
    * - SLVT share
      - 32% at most
      - 2.8% (slice), 4.1% (top)
+     - 2.2% (slice), 6.3% (top)
    * - IR drop, slice and top
      - 0.6%, 1.8%
      - 0.23%, 0.72% (estimates)
+     - 0.21%, 0.78% (estimates)

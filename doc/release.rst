@@ -1,6 +1,39 @@
 Binning list writer: releases
 =============================
 
+Revision 2.0
+------------
+
+Revision 2.0 is the head after release 1.1. It gives each lane six staging
+slots with the slot accounting of release 1.1 in the RTL, a primitive queue
+of depth 8, and outlines derived from its synthesis (97.470 by 154.710 um
+for the slice and 476.226 by 355.860 um for the die). Its clean run at
+commit 3651aa7 gave SIGNOFF PASS at both levels, and the own checks passed
+(*Sign-off of revision 2.0*, in runs/). It is not a release: the release
+runs were not made, the slice's global route leaves three gcell edges over
+by one track, and the outline goals are still to return to the limits.
+``make`` builds its hand-off views under ``build/handoff`` as for the
+releases below, from ``build/bin_slice`` and ``build/bin_writer``.
+
+.. list-table:: Figures of the clean run of revision 2.0
+   :header-rows: 1
+
+   * - Figure
+     - ``bin_slice``
+     - ``bin_writer``
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup at SS / hold at FF
+     - +45.5 ps / +10.3 ps
+     - +42.1 ps / +10.0 ps
+   * - virus power, drop
+     - 23.25 mW, 0.213% (estimate)
+     - 191.1 mW, 0.777% (estimate)
+   * - cells after synthesis / placed
+     - 29,681 / 36,518
+     - 11,878 / 20,128
+
 Release 1.1
 -----------
 

@@ -115,6 +115,11 @@ with code 1 (make with code 2), and every good run with code 0.
      - The slice's SPEF named at a path that does not exist.
      - ``func SS: FAIL no result``, after ``STA-1640 cannot read``
      - as above
+   * - ``tb/slice_stall_tb.sv`` (an extra bench of the slice's sign-off)
+     - Copy of the RTL with every same-bin compare of lane 1's hold check
+       removed, case ``step4_rows3``.
+     - ``BENCH FAIL``, with wrong lists and ``slot_room`` failing
+     - ``BENCH PASS`` on all seven cases of the committed RTL, rate about 860
 
 The flat timing runs used the flow's own netlists and parasitics
 (``build/bin_writer/6_final.v`` and ``.spef``, the same of the slice) in

@@ -12,133 +12,113 @@ slices `bin_slice` and 64 two-port register-file macros.
 
 ![slice layout](runs/bin_slice_layout.png)
 
-The routed slice (85.2 by 135.0 um): logic in the west band and between the
-macro columns, the register files in two columns facing west. The routed
-top is pictured in `doc/bin_writer.png`.
+The routed slice of revision 2.0 (97.5 by 154.7 um): logic in the west band
+and between the macro columns, the register files in two columns facing
+west. The routed top is pictured in `doc/bin_writer.png`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0209f8f. Files under `rtl/` change after it only
-for a cause that a report, a review or a failing test gives, and the commit
-names that cause.
+The RTL of revision 2.0 is frozen at commit 5324559: six staging slots a
+lane with the slot accounting of release 1.1 (017dfc5, for the failing
+slice-level rate cases) and a primitive queue of depth 8 (5324559, from the
+depth sweep). Files under `rtl/` change after it only for a cause that a
+report, a review or a failing test gives, and the commit names that cause.
+The RTL of releases 1.0 and 1.1 was frozen at commit 0209f8f.
 
 ## Releases
 
-Release 1.0 is commit e3c5e42. Its figures come from the release runs of
-that commit in a clean checkout (`runs/release_signoff.rst`), and
-`doc/release.rst` lists the views, the figures, and what was run and what
-was not. Since then the top's layout was changed to close its global route
-(the links over the slices on M6 and M7, the pins kept clear of the clock's
-entry) and its flat timing (the strip's clock balance, delay cells at the
-ends behind the input ports and the control clock), and signed off again
-(`runs/closure_signoff.rst`).
+Release 1.0 is commit e3c5e42, the last release that was signed off
+(`runs/release_signoff.rst`, `doc/release.rst`). Release 1.1 is commit
+339b391: the routed slice of release 1.0 changed by a functional ECO that
+counts the staging slots more exactly (`runs/eco.rst`,
+`runs/release11_signoff.rst`). It was not signed off, because three slots a
+lane could not hold the slice-level rotation cases at 990 primitives per
+1,000 cycles, and an ECO of the routed slice cannot add storage.
 
-Release 1.1 changes the routed slice by a functional ECO, as a block takes
-a fix after hand-off. Its baseline is commit ccbc1a6, which holds the frozen
-design together with the slice-level rotation test and the equivalence runs
-of the surviving mutants. From that commit on, `rtl/`, `tb/` and the flow
-scripts of the frozen design are not edited, so that `make` rebuilds the
-frozen databases bit for bit. The change is the patch in `eco/`, which
-`make eco-rtl` applies to a copy of the RTL (`build/eco/rtl`). The frozen
-slice's routed database takes on the patched logic in a scripted ECO stage
-(`flow/bin_slice/functional_eco.tcl`), with the slice's pins, outline,
-register files and power grid unchanged, so the top's layout does not move;
-the top is signed off again with the edited slice's views and GDS. The ECO
-counts the staging slots more exactly and sends a group a cycle sooner
-(`runs/eco.rst`). It raises the slice-level rotation cases, but not to the
-990 primitives per 1,000 cycles of the `peak` patterns: that takes six
-staging slots a lane, which is storage that an ECO of the routed slice
-cannot add. Release 1.1 is commit 339b391; its clean run and release run
-are in `runs/release11_signoff.rst`, and it is not signed off (Status).
-After it, flat timing moved to OpenSTA (`tests/checks.mk`), since the
-place-and-route tool's timer gave wrong arc delays with eight slices linked.
+Revision 2.0, at the head, puts six slots in every lane and the ECO's
+accounting in the RTL, and both levels are implemented again on outlines
+derived from its synthesis (`doc/plan.rst`, section Floorplan;
+`runs/revision2.rst`). Its clean run, `make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record` at commit 3651aa7 in a clean checkout with an empty
+build folder, gave SIGNOFF PASS at both levels
+(`runs/revision2_signoff.rst`). It is not a release yet: the release run
+(`--release`) was not made, and the outline goals are still to return to
+the limits (Status).
 
 ## Targets and results
 
 Figures name the run that gave them; runs/ holds the records. "Clean run" is
-`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` at commit
-339b391 (release 1.1) in a clean checkout with an empty build folder
-(`runs/release11_signoff.rst`): it built the frozen slice and signed it off,
-applied the ECO, and signed off the edited slice and the top with it. "Own
-checks" are the `make eco-checks` that followed; flat timing was then run
-again in OpenSTA on the same netlists and parasitics. Where the
-frozen slice differs, its figure follows in brackets. Figures from the
-register-file macros rest on the kit's typical-only view and are estimates.
+the run of revision 2.0 named above; "own checks" are the `make checks
+check-slice-rate` that closed it. Figures from the register-file macros rest
+on the kit's typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +34.4 ps (frozen +57.5 ps), hold +10.6 ps, all modes, SS and FF | clean run, slice |
-| Clock, top | 1.176 ns / 2.352 ns | met: setup +48.9 ps, hold +10.3 ps, all modes, SS and FF; slices by their views | clean run, top |
-| Clock, flat across the hierarchy | 1.176 ns | met in OpenSTA: setup +34.4 ps SS, hold +10.3 ps FF (func and capture; shift passes too, hold +2.48 ps at FF); the place-and-route tool's timer read -22.3 ps setup (wrong arc delays, see Status) | own checks, `make check-flat-timing` |
+| Clock, slice | 1.176 ns at SS, 5% derates | met: setup +45.5 ps, hold +10.3 ps, all modes, SS and FF | clean run, slice |
+| Clock, top | 1.176 ns / 2.352 ns | met: setup +42.1 ps, hold +10.0 ps, all modes, SS and FF; slices by their views | clean run, top |
+| Clock, flat across the hierarchy | 1.176 ns | met in OpenSTA: setup +36.5 ps at SS, hold +8.7 ps at FF (func and capture); shift setup +3,486 ps, hold +10.8 ps at FF | own checks, `make check-flat-timing` |
 | Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench of both levels' clean runs |
-| Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 (repeated, alternating and rotating boxes) | bench of both levels' clean runs |
-| Rotation over several rows at slice level | 990 primitives per 1000 cycles (the edited slice's goal) | not met: 932, 926, 951, 918, 808, 888, 1000 (frozen 919, 901, 921, 888, 777, 852, 1000) | `make check-slice-rate`, `runs/eco.rst` |
-| Skew in a slice | 80 ps | 39.3 ps (sign-off); SS 41.8 ps, FF 24.5 ps (flow) | clean run, slice |
-| Skew across the hierarchy | 100 ps | 82.2 ps SS, 76.6 ps FF; 42.2 ps inside a slice | own checks, `make check-flat-timing` |
-| SLVT share | 32% of cells | 3.0% (slice; frozen 2.8%), 7.5% (top's own cells) | `make eco-layout-check`, `make top-layout-check` |
-| Slice outline | 11,400 to 11,600 um2, 1.6:1, 52% start | 85.212 x 135.000 um die (11,504 um2), 83.052 x 132.840 um core, 1.600:1, unchanged by the ECO | clean run, slice (goals, frozen check) |
-| Die | at most 135,500 um2 | 427.194 x 316.440 um (135,181 um2), slices in 11.99 um channels | clean run, top (goals) |
-| Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the 22 kept bands | `make eco-layout-check` |
+| Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 in all three phases (repeated, alternating and rotating boxes) | bench of both levels' clean runs |
+| Rotation over several rows at slice level | 990 primitives per 1000 cycles | met: 996, 998, 999, 1000, 991, 995, 1000 (release 1.1: 808 to 951) | `make check-slice-rate`, own checks |
+| Skew in a slice | 80 ps | 47.5 ps (sign-off); flat 52.7 ps SS, 29.1 ps FF | clean run, slice; own checks |
+| Skew across the hierarchy | 100 ps | 90.9 ps SS, 60.2 ps FF (func and capture), 66.4 ps in shift; 52.7 ps inside a slice | own checks, `make check-flat-timing` |
+| 2.2% (slice), 6.3% (top's own cells) share | 32% of cells | 2.2% (slice), 6.3% (top's own cells) | `make slice-layout-check`, `make top-layout-check` |
+| Slice outline | 1.6:1, 52% start (the area goal waits for this revision's figure) | 97.470 x 154.710 um die (15,080 um2), 95.310 x 152.550 um core, 1.601:1, derived from the first synthesis | clean run, slice; `doc/plan.rst` |
+| Die | derived from the slice (goal to return) | 476.226 x 355.860 um (169,470 um2), channels of 11.988 and 11.882 um | clean run, top |
+| Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the kept bands | `make slice-layout-check` |
 | Top layers | signals to M7, M8 and M9 power only | M2 to M7 | `make top-layout-check` |
-| Global route | no overflow | top: none; slice: 1 gcell edge over by 1 track, cleared by detailed route (open; the ECO's route moved it) | flow logs, `runs/eco.rst`, `runs/top_global_route.rst` |
-| IR drop, slice | 0.6% at the virus power | 0.234% (1.80 mV), estimate | clean run, slice |
-| IR drop, top | 1.8% | 0.724% (5.57 mV) VSS, 0.565% (4.35 mV) VDD at 180.6 mW, bumps at 50 um, estimate | clean run, top |
-| Power, virus window at FF | about 200 mW | slice 21.9 mW; whole block 180.6 mW, estimate | clean runs |
-| Coverage | 90% of lines and branches | slice 99.0% / 98.2%; top 99.2% / 98.5% | clean runs |
-| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 28 of 30, 18 of 20 control | clean runs, `runs/mutants.rst` |
-| Scan | 34 chains, shift through each | 34 chains pass on the edited netlists (4 x 1,820/1,821 flops a slice, 2 top chains of 2,958) | own checks, `make check-scan` |
-| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), patched RTL and edited netlists | own checks, `make check-reset` |
-| Memory BIST on netlists | clean pass, a stuck bit in each kind of macro found | pass on both edited netlists (clean, and a stuck bit in a bin-state and in a group-buffer macro) | own checks, `make check-bist` |
-| Equivalence of the ECO | edited netlist equal to the patched RTL | EQUIVALENT, from a four-cycle reset with `scan_en` low | clean run, `make eco-equiv` |
-| Queue index | read pointer below the depth in every bench run | 12 of 12 runs pass (frozen RTL) | `make check-queue-index` in CI |
-| Cells | about 25,000 a slice, 13,000 top, about 213,000 placed in all | 21,285 slice (26,437 placed), 11,917 top (19,734 placed); 231,230 placed in all (8 x 26,437 + 19,734), 9% over the estimate | clean runs |
+| Global route | no overflow | top: none at global route (one edge over by one track in the routed ECO stage's incremental route); slice: 3 gcell edges over by one track, which detailed routing clears (open) | flow logs, `runs/revision2.rst` |
+| IR drop, slice | 0.6% at the virus power | 0.213% (1.64 mV) VDD, 0.212% VSS, estimate | clean run, slice |
+| IR drop, top | 1.8% | 0.777% (5.98 mV) VSS, 0.726% (5.59 mV) VDD at 191.1 mW, bumps at 50 um, estimate | clean run, top |
+| Power, virus window at FF | about 200 mW | slice 23.25 mW; whole block 191.1 mW, estimate | clean runs |
+| Coverage | 90% of lines and branches | slice 99.05% / 98.19%; top 99.22% / 98.45% | clean runs |
+| Mutants | sign-off bars | slice 26 of 30, 18 of 20 control; top 26 of 30, 18 of 20 control | clean runs, `runs/mutants.rst` |
+| Scan | 34 chains, shift through each | 34 chains pass on the final netlists (4 x 2,661 flops a slice, 2 top chains of 2,958) | own checks, `make check-scan` |
+| Four-state reset | no control output unknown after reset | 0 unknown of 25,872 checks (top), 1,708 (slice), on the RTL and the final netlists | own checks, `make check-reset` |
+| Memory BIST on netlists | clean pass, a stuck bit in each kind of macro found | pass on both final netlists (clean, and a stuck bit in a bin-state and in a group-buffer macro) | own checks, `make check-bist` |
+| Queue index | read pointer below the depth in every bench run | 12 of 12 runs pass | own checks, `make check-queue-index` |
+| Cells | about 25,000 a slice, 13,000 top, about 213,000 placed in all | 29,681 slice (36,518 placed), 11,878 top (20,128 placed); 312,272 placed in all (8 x 36,518 + 20,128), 47% over the estimate, from the six staging slots (`doc/plan.rst`) | clean run |
 
 The own checks were each run once on a deliberately faulty input and failed
 there (`runs/own_checks.rst`).
 
 ## Status
 
-Release 1.1 (339b391) is not signed off. In its clean run the frozen slice
-gave SIGNOFF PASS (28 checks), the edited slice SIGNOFF OPEN (28 checks
-passed, open on the rotation goal alone) and the top with the edited slice
-SIGNOFF OPEN (28 checks passed, open in the levels check alone, which reads
-the edited slice's OPEN). Scan shift, the four-state reset and memory BIST
-passed on the edited netlists. Flat timing failed there in the
-place-and-route tool's timer (setup -22.29 ps at SS in two of the eight
-slices), which held wrong arc delays for one full adder in those two copies;
-in OpenSTA, with the netlists linked flat, func and capture pass at both corners (setup +34.4 ps at SS, hold +10.3 ps at FF, skew 82.2 ps) and shift passes too, hold +2.48 ps at FF, and the flat check now
-runs there.
-`runs/signoff.csv` holds the recorded figures. Release 1.0 (e3c5e42) is the
-last release that was signed off.
+Revision 2.0 is signed off at both levels. Its clean run (commit 3651aa7)
+gave SIGNOFF PASS for the slice (27 checks passed) and for the top (29
+checks passed), and the own checks passed on its final netlists and
+parasitics: scan shift through all 34 chains, the four-state reset, memory
+BIST, the queue index check, the slice-level rotation cases, and flat timing
+in OpenSTA (all six mode and corner runs, setup +36.5 ps at SS, hold +8.7 ps at FF, skew 90.9 ps across the hierarchy). `runs/signoff.csv` holds the recorded figures.
+Revision 2.0 is not released: the release runs (`--release`) were not made.
 
 Open, as `signoff/pending` lists:
 
-- The slice-level rotation cases give 808 to 1000 primitives per 1,000
-  cycles with the ECO, below 990 in six of seven cases: three staging slots
-  a lane are too few for bursts of completions, and six reach 990. That is
-  storage, which an ECO of the routed slice cannot add (`runs/eco.rst`).
-- The sign-off command reads no FIGURE line of an extra bench, so the
-  edited slice's goal row cannot be read there (`tool:` row; seen again with
-  version 1.6d); `make check-slice-rate` stands in.
-- The slice's global route leaves one gcell edge over by one track, which
-  detailed routing clears; the goal is none.
-- The rotating `peak` pattern falls to 902 and 916 at `PRIM_QUEUE_DEPTH` 4
-  and 960 and 975 at depth 8 (frozen and edited), 1000 at the shipping 12
-  (`runs/depth.rst`).
+- The slice's global route leaves three gcell edges over by one track at the
+  lane 0 group buffer's pin edge, where the copies of lanes 2 and 3 cross
+  the middle macro column on M6. Detailed routing finds the tracks free. The
+  goal is none (`runs/revision2.rst`).
+
+Also open: the outline goals left the locked limits with the frozen
+design's figures, and the derived ones (15,080 um2 for the slice, 169,470
+um2 for the die, `doc/plan.rst`) are to return to them; the floorplan check
+holds the 52% start meanwhile.
 
 Known weaknesses: power, IR drop and macro timing rest on the kit's
-typical-only register-file views; DRC ran on a sample of windows (36 of 126
-in the slice, 276 of 1,376 at the top); the equivalence proofs of the slice
-start from a four-cycle reset (`runs/equivalence.rst`); flat hold in
-shift mode at FF is +2.48 ps, from the input port `prim_valid`; the surviving
-mutants (slice 14, 15, 27, 31, 96, 102; top 10, 24, 93, 104) are argued
-invisible at the ports from the RTL, and the equivalence check left all ten
-undecided (`runs/mutants.rst`); the ECO's rate test is not in CI, which
-already takes about 42 minutes at 6 threads; the place-and-route tool's
-timer gave wrong arc delays in a flat run of eight linked slices, and the
-flat figures of releases before 1.1 came from that timer; the bench may list
-at most 12 runs, so the new reset stimulus went into the `resets` run, and
-its window for top mutant 20 depends on the slices' timing.
+typical-only register-file views; DRC ran on a sample of windows (36 of 160
+in the slice, 346 of 1,728 at the top); the equivalence proofs of the slice
+start from a four-cycle reset (`runs/equivalence.rst`); slice mutant 32 (one
+same-bin compare of the hold check) survives the new stall bench
+(`tb/slice_stall_tb.sv`) and is neither caught nor argued, and the other
+survivors (slice 15, 16, 30, 99, 110; top 9, 19, 20, 25, 93, 105) are
+argued invisible at the ports from the RTL (`runs/mutants.rst`); the cell
+counts are 47% over the specification's estimate of 213,000 placed cells;
+the routed ECO stage of the top leaves one gcell edge over by one track in
+its incremental route; CI took 25.5 minutes beside the clean run's
+sign-off and 16.3 minutes once the mutants had three quarters of the
+threads (commit f49a8b7), so its time depends on the machine's load; the bench may list at most 12 runs, so the new reset stimulus went into
+the `resets` run, and its window for top mutant 20 of release 1.0 depends on
+the slices' timing.
 
 ## Layout of the repository
 
@@ -161,34 +141,33 @@ sign-off, and the tools listed in `tools/README.rst`. Open tools (OpenROAD,
 OpenSTA, KLayout, Verilator) do the rest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off of
-the sources (lock, design, bench and mutants), applies the ECO's patches and
-runs the design and bench checks of the edited slice, runs the bench with the
-primitive queue's index check bound in, the slice flow through global
-placement with its equivalence proof and floorplan check, and the early
-constraint checks of both levels, and ends with a count of passed and failed
-steps.
+the sources (lock, design, bench and mutants), the bench with the primitive
+queue's index check bound in, the slice-level rate cases, the slice flow
+through global placement with its equivalence proof and floorplan check, and
+the early constraint checks of both levels. Independent chains of these
+steps run side by side, each with a fixed share of `THREADS`, and the run
+ends with a count of passed and failed steps.
 
-`make` builds both levels from the RTL to GDS, applies the functional ECO to
-the routed slice, and collects the hand-off views of the edited slice and of
-the top with it (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC)
-in `build/handoff`. `make signoff` runs the sign-off command on the frozen
-slice, on the edited slice (`signoff/bin_slice_eco.toml`) and on the top with
-the edited slice (`signoff/bin_writer_eco.toml`), one whole run at a time,
-and then the own checks on the edited netlists (`make eco-checks`: scan
-shift, four-state reset, memory BIST and flat timing). `make signoff-frozen`
-signs off the frozen slice and the top as released in 1.0, and runs `make
-checks` on their netlists (the same checks and the queue index check).
+`make` builds both levels from the RTL to GDS and collects their hand-off
+views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
+`build/handoff`. `make signoff` runs the sign-off command on the slice and
+then on the top, one whole run at a time, and then the own checks on the
+final netlists and the sign-off's parasitics: scan shift, the four-state
+reset, memory BIST, flat timing in OpenSTA, the primitive queue's index
+check and the slice-level rate cases (`make checks check-slice-rate`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. Stage targets:
 `slice-synth` to `slice-final`, `slice-views`, `slice-layout-check`,
-`top-synth` to `top-final`, `top-abstract`, `top-layout-check`, and for the
-ECO `eco-rtl`, `eco-synth`, `eco-final`, `eco-views`, `eco-layout-check`,
-`eco-equiv`, `eco-top-final`. `make check-slice-rate` runs the slice-level
-rotation cases, on `rtl/` or on the patched copy with
-`RATE_RTL_DIR=build/eco/rtl`. build/ holds every generated file, and a stage
-runs again only when the content of its inputs changes. The top's stages read
-the slice's routed views; `SLICE_VIEWS='$(TOP)/views'` asks for rough views
-from the slice's placement instead, for an early start.
+`top-synth` to `top-final`, `top-bumps`, `top-abstract` and
+`top-layout-check`. build/ holds every generated file, and a stage runs
+again only when the content of its inputs changes. The top's stages read the
+slice's routed views; `SLICE_VIEWS='$(TOP)/views'` asks for rough views from
+the slice's placement instead, for an early start.
+
+Releases 1.0 and 1.1 build from their own commits: check out e3c5e42 or
+339b391 in a clean clone and run `make signoff` there (release 1.1 also runs
+its functional ECO, from `eco/` and `flow/bin_slice/functional_eco.tcl` of
+that commit).
 
 The SDC files source the sign-off command's SDC procedures (`/opt/signoff/sdc.tcl`)
 for the port budgets, so that command must be installed where the
