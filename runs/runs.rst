@@ -429,3 +429,31 @@ named in the last column give the paths, causes and fixes.
      - 
      - 
      - ``mutants.rst``
+   * - clean run of revision 2.0 (commit 3651aa7, ``make -j2 signoff
+       THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``, 161 minutes)
+     - slice
+     - GDS, sign-off: SIGNOFF PASS, 27 checks
+     - +45.5 / 0
+     - +10.3
+     - 3 edges over by one track (flow)
+     - 0 in 36 of 160 windows
+     - 15,080 die
+     - ``revision2_signoff.rst``
+   * - the same run
+     - top
+     - GDS, sign-off: SIGNOFF PASS, 29 checks
+     - +42.1 / 0
+     - +10.0
+     - 0 at global route
+     - 0 in 346 of 1,728 windows
+     - 169,470 die
+     - ``revision2_signoff.rst``
+   * - own checks of that run, flat timing in OpenSTA
+     - flat
+     - own checks: all PASS
+     - +36.5 at SS
+     - +8.7 at FF
+     - 
+     - 
+     - 
+     - ``revision2_signoff.rst``
