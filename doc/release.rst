@@ -9,8 +9,8 @@ slots with the slot accounting of release 1.1 in the RTL, a primitive queue
 of depth 8, and outlines derived from its synthesis (97.470 by 154.710 um
 for the slice and 476.226 by 355.860 um for the die). Its clean run at
 commit 3651aa7 gave SIGNOFF PASS at both levels, and the own checks passed
-(*Sign-off of revision 2.0*, in runs/). It is not a release: the release
-runs were not made, the slice's global route leaves three gcell edges over
+(*Sign-off of revision 2.0*, in runs/), and the slice's release run gave
+SIGNOFF PASS. It is not a release: the top's release run was not made, the slice's global route leaves three gcell edges over
 by one track, and the outline goals are still to return to the limits.
 ``make`` builds its hand-off views under ``build/handoff`` as for the
 releases below, from ``build/bin_slice`` and ``build/bin_writer``.

@@ -121,7 +121,10 @@ stage left one edge over by one track, also cleared by detailed routing.
 Not run
 -------
 
-The release runs (``--release``) of either level were not made, and the
+The slice's release run, ``signoff run signoff/bin_slice.toml --release
+-j 8`` in the clean run's build (21:50 to 22:35), gave ``SIGNOFF PASS
+bin_slice: 28 passed``, with ``record`` comparing 25 of 25 figures equal to
+those of the clean run. The top's release run was not made, and the
 outline goals are not yet back in the limits. CI took 25.5 minutes (10 of
 10 steps) while this run's slice sign-off used eight jobs beside it; with
 the mutants given three quarters of the threads (commit f49a8b7) it took

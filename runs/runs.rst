@@ -457,3 +457,12 @@ named in the last column give the paths, causes and fixes.
      - 
      - 
      - ``revision2_signoff.rst``
+   * - release run of the slice (``--release``) in the clean run's build
+     - slice
+     - whole sign-off at the release bars: SIGNOFF PASS, 28 checks
+     - +45.5 / 0
+     - +10.3
+     - 
+     - 0 in the sampled windows
+     - 
+     - ``revision2_signoff.rst``

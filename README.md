@@ -41,9 +41,9 @@ derived from its synthesis (`doc/plan.rst`, section Floorplan;
 `runs/revision2.rst`). Its clean run, `make signoff THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record` at commit 3651aa7 in a clean checkout with an empty
 build folder, gave SIGNOFF PASS at both levels
-(`runs/revision2_signoff.rst`). It is not a release yet: the release run
-(`--release`) was not made, and the outline goals are still to return to
-the limits (Status).
+(`runs/revision2_signoff.rst`), and the slice's release run passed too. It
+is not a release yet: the top's release run was not made, and the outline
+goals are still to return to the limits (Status).
 
 ## Targets and results
 
@@ -90,7 +90,7 @@ checks passed), and the own checks passed on its final netlists and
 parasitics: scan shift through all 34 chains, the four-state reset, memory
 BIST, the queue index check, the slice-level rotation cases, and flat timing
 in OpenSTA (all six mode and corner runs, setup +36.5 ps at SS, hold +8.7 ps at FF, skew 90.9 ps across the hierarchy). `runs/signoff.csv` holds the recorded figures.
-Revision 2.0 is not released: the release runs (`--release`) were not made.
+The slice's release run (`signoff run signoff/bin_slice.toml --release`, in the clean run's build) also gave SIGNOFF PASS, 28 checks, with its figures equal to the recorded ones. Revision 2.0 is not released: the top's release run was not made.
 
 Open, as `signoff/pending` lists:
 
