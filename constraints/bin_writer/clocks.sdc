@@ -10,6 +10,15 @@ if {$constraint_mode eq "shift"} {
     set_clock_uncertainty -setup 35 [get_clocks core_clk]
     set_clock_uncertainty -setup 70 [get_clocks ctl_clk]
     set_clock_uncertainty -hold 8 [get_clocks {core_clk ctl_clk}]
+    # clk_ctl may reach its pin up to ctl_alignment before or after clk_core
+    # at every corner (integration notes, Clocks). The offset adds to the
+    # uncertainty of the paths between the two clocks, in both directions and
+    # at setup and hold, and to nothing else.
+    set ctl_alignment 50
+    foreach {from to setup} {core_clk ctl_clk 70 ctl_clk core_clk 35} {
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$setup + $ctl_alignment}]
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $ctl_alignment}]
+    }
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

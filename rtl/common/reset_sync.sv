@@ -3,7 +3,8 @@ module reset_sync (
   input  logic reset_pin_n,
   input  logic test_mode,
   output logic rst_n,
-  output logic port_rst_n
+  output logic port_rst_n,
+  output logic valid_rst_n
 );
 
   logic first_stage_n;
@@ -47,5 +48,9 @@ module reset_sync (
     .B2 (reset_pin_n),
     .Y  (port_rst_n)
   );
+
+  // the copy for the AXI valids is also low while the pin is low, so that they fall with the pin and
+  // not two edges later, and rises with port_rst_n; in the test modes both follow the pin
+  assign valid_rst_n = port_rst_n & reset_pin_n;
 
 endmodule

@@ -54,8 +54,10 @@ module bin_writer (
   logic ctl_clk;
   logic core_rst_n;
   logic core_port_rst_n;
+  logic core_valid_rst_n;
   logic ctl_rst_n;
   logic ctl_port_rst_n;
+  logic ctl_valid_rst_n;
 
   assign test_select = test_mode & scan_en;
 
@@ -79,7 +81,8 @@ module bin_writer (
     .reset_pin_n (rst_core_n),
     .test_mode   (test_mode),
     .rst_n       (core_rst_n),
-    .port_rst_n  (core_port_rst_n)
+    .port_rst_n  (core_port_rst_n),
+    .valid_rst_n (core_valid_rst_n)
   );
 
   reset_sync u_ctl_reset (
@@ -87,7 +90,8 @@ module bin_writer (
     .reset_pin_n (rst_ctl_n),
     .test_mode   (test_mode),
     .rst_n       (ctl_rst_n),
-    .port_rst_n  (ctl_port_rst_n)
+    .port_rst_n  (ctl_port_rst_n),
+    .valid_rst_n (ctl_valid_rst_n)
   );
 
   // slice links
@@ -223,6 +227,7 @@ module bin_writer (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .port_rst_n  (core_port_rst_n),
+    .valid_rst_n (core_valid_rst_n),
     .scan_en     (scan_en),
     .heap_base   (heap_base),
     .dr_valid    (dr_valid),
@@ -273,6 +278,7 @@ module bin_writer (
     .ctl_clk        (ctl_clk),
     .ctl_rst_n      (ctl_rst_n),
     .ctl_port_rst_n (ctl_port_rst_n),
+    .ctl_valid_rst_n (ctl_valid_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ctl_awvalid    (ctl_awvalid),

@@ -51,7 +51,10 @@ module chunk_alloc (
   end
 
   // chunk_left holds heap_next < limit in a register, away from the arbiter, and changes only while a
-  // frame is open, so the status stays readable after the flush until the next frame starts
+  // frame is open, so the status stays readable after the flush until the next frame starts. The
+  // event is the rise of exhausted since the last frame start: exhausted_q is cleared at a frame
+  // start, so a frame that starts with no chunk to hand out raises the event even when the previous
+  // frame ended exhausted.
   assign exhausted = ~chunk_left;
   assign exhausted_event = exhausted & ~exhausted_q;
 
@@ -73,7 +76,7 @@ module chunk_alloc (
       end else begin
         chunk_left <= heap_next < limit_next;
       end
-      exhausted_q <= exhausted;
+      exhausted_q <= exhausted & ~frame_start;
       fl_starve <= flushing & exhausted;
     end
   end

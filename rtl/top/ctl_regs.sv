@@ -2,6 +2,7 @@ module ctl_regs (
   input  logic        ctl_clk,
   input  logic        ctl_rst_n,
   input  logic        ctl_port_rst_n,
+  input  logic        ctl_valid_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -94,17 +95,24 @@ module ctl_regs (
   logic        write_now;
   logic        write_known;
 
+  logic        bvalid_q;
+  logic        rvalid_q;
+
+  // AXI4-Lite valids fall with the reset pin (ARESETn)
+  assign ctl_bvalid = bvalid_q & ctl_valid_rst_n;
+  assign ctl_rvalid = rvalid_q & ctl_valid_rst_n;
+
   assign port_ready = ctl_port_rst_n & core_usable;
-  assign ctl_awready = port_ready & ~have_address & ~ctl_bvalid;
-  assign ctl_wready = port_ready & ~have_data & ~ctl_bvalid;
-  assign ctl_arready = port_ready & ~ctl_rvalid;
+  assign ctl_awready = port_ready & ~have_address & ~bvalid_q;
+  assign ctl_wready = port_ready & ~have_data & ~bvalid_q;
+  assign ctl_arready = port_ready & ~rvalid_q;
   assign write_now = have_address & have_data;
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
       have_address <= 1'b0;
       have_data <= 1'b0;
-      ctl_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       ctl_bresp <= 2'b00;
     end else begin
       if (ctl_awvalid & ctl_awready) begin
@@ -118,10 +126,10 @@ module ctl_regs (
         have_data <= 1'b0;
       end
       if (write_now) begin
-        ctl_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         ctl_bresp <= write_known ? 2'b00 : 2'b10;
       end else if (ctl_bready) begin
-        ctl_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
     end
   end
@@ -238,15 +246,15 @@ module ctl_regs (
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
-      ctl_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       ctl_rresp <= 2'b00;
       ctl_rdata <= 32'd0;
     end else if (ctl_arvalid & ctl_arready) begin
-      ctl_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       ctl_rresp <= read_known ? 2'b00 : 2'b10;
       ctl_rdata <= read_value;
     end else if (ctl_rready) begin
-      ctl_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
     end
   end
 

@@ -2,6 +2,7 @@ module drain_collect (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              port_rst_n,
+  input  logic              valid_rst_n,
   input  logic              scan_en,
 
   input  logic [30:0]       heap_base,
@@ -215,8 +216,9 @@ module drain_collect (
     end
   end
 
-  assign axi_awvalid = awvalid_q & port_rst_n;
-  assign axi_wvalid = wvalid_q & port_rst_n;
+  // the valids fall with the reset pin (ARESETn), the ready a cycle after the reset
+  assign axi_awvalid = awvalid_q & valid_rst_n;
+  assign axi_wvalid = wvalid_q & valid_rst_n;
   assign axi_bready = port_rst_n;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd5;
