@@ -160,6 +160,56 @@ if {!$clocks_built} {
     error "flat timing: no register has a clock arrival"
 }
 
+# clk_ctl moved against clk_core by the alignment budget of the constraints
+# (ctl_alignment in the clocks' SDC, or FLAT_CTL_ALIGNMENT_PS), early and
+# late: the control clock's source latency takes the offset, and the
+# inter-clock uncertainty that stands for it in the SDC is removed, so that
+# the paths between the two clocks are timed with the offset itself and the
+# requirements' uncertainties
+proc crossing_slack {from to side} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        error "flat timing: no path from $from to $to ($side)"
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {![string is double -strict $slack]} {
+        error "flat timing: no slack from $from to $to ($side): '$slack'"
+    }
+    return [format %.2f $slack]
+}
+
+if {[llength [get_clocks -quiet ctl_clk]]} {
+    if {[info exists ::env(FLAT_CTL_ALIGNMENT_PS)]} {
+        set alignment $::env(FLAT_CTL_ALIGNMENT_PS)
+    } else {
+        set channel [open [file join constraints bin_writer clocks.sdc]]
+        set text [read $channel]
+        close $channel
+        if {![regexp {\n\s*set ctl_alignment (\d+)\s*\n} $text -> alignment]} {
+            error "flat timing: the clocks' SDC gives no ctl_alignment"
+        }
+    }
+    foreach pair {{core_clk ctl_clk} {ctl_clk core_clk}} {
+        unset_clock_uncertainty -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]] -setup -hold
+    }
+    foreach offset [list $alignment -$alignment] {
+        set_clock_latency -source $offset [get_clocks ctl_clk]
+        foreach pair {{core_clk ctl_clk} {ctl_clk core_clk}} {
+            lassign $pair from to
+            foreach side {max min} name {setup hold} {
+                set slack [crossing_slack $from $to $side]
+                lappend summary "alignment_ps $offset ${name}_slack_ps $from $to $slack"
+                if {$slack < 0} {
+                    lappend failures "$name slack $slack ps from $from to $to with ctl_clk at $offset ps"
+                }
+            }
+            report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max \
+                > $reports/$tag.alignment_${offset}_${from}.txt
+        }
+    }
+}
+
 if {$parasitics ne "extracted"} {
     lappend summary "note: parasitics are an estimate from placement, so the figures are estimates"
 }
