@@ -22,8 +22,11 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* 
 .PHONY: all ci ci-flow FORCE
 # both levels to GDS and the hand-off views of each
 all: handoff
+# CI shares the machine's threads out among its chains; the flow inside it
+# keeps a pinned thread count of its own
+CI_JOBS ?= $(shell nproc)
 ci:
-	$(PYTHON) tests/run_ci.py --jobs $(THREADS)
+	$(PYTHON) tests/run_ci.py --jobs $(CI_JOBS)
 
 # content stamps: a stage's .hash file holds a hash of its inputs' contents
 # and of the words given, and is rewritten only when that hash changes, so

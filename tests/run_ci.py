@@ -54,7 +54,7 @@ def run(name, command, log_dir, accept_verdicts=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 8)
     parser.add_argument("--skip-mutants", action="store_true")
     args = parser.parse_args()
 
@@ -63,31 +63,39 @@ def main():
     os.makedirs(log_dir, exist_ok=True)
     partial = {"PARTIAL"}
 
-    # independent chains run side by side; the mutants, the longest step,
-    # take three quarters of the threads, the flow half and the short chains
-    # a quarter, since the short chains end within the mutants' first third;
-    # the top's early views come from the slice's placement, so the top
-    # follows the slice
-    longest = max(1, args.jobs * 3 // 4)
-    heavy = max(1, args.jobs // 2)
-    light = max(1, args.jobs // 4)
+    # independent chains run side by side, each with a fixed share of the
+    # threads: the two mutant draws, the longest steps, take most of them;
+    # the sources of both levels (lock, design, bench with the extra benches,
+    # coverage), the own checks on the RTL, and the flow through placement
+    # with the early checks take the rest. The flow's thread count is pinned,
+    # so that its placement does not depend on the machine; the top's early
+    # views come from the slice's placement, so the top follows the slice
+    # shares of 15 threads, from the steps' times beside a whole sign-off:
+    # the top's mutants 1,492 s and the slice's 488 s with six threads each
+    shares = {"top-mutants": 7, "slice-mutants": 3, "sources": 2, "checks": 1, "flow": 2}
+    scale = args.jobs / sum(shares.values())
+    threads = {name: max(1, round(share * scale)) for name, share in shares.items()}
+    flow_threads = 4
     chains = [
-        [("top-sources", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_sources", light,
-                                 only="lock,design,bench"), partial),
-         ("slice-sources", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_sources", light,
-                                   only="lock,design"), partial)],
-        [("queue-index", ["make", f"THREADS={light}", f"CHECK_THREADS={light}", "check-queue-index"], None),
-         ("slice-rate", ["make", f"RATE_THREADS={light}", "check-slice-rate"], None)],
-        [("slice-flow", ["make", f"THREADS={heavy}", "ci-flow"], None),
-         ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", heavy,
+        [("top-sources", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_sources", threads["sources"],
+                                 only="lock,design,bench,coverage"), partial),
+         ("slice-sources", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_sources", threads["sources"],
+                                   only="lock,design,bench,coverage"), partial)],
+        [("queue-index", ["make", f"THREADS={threads['checks']}", f"CHECK_THREADS={threads['checks']}",
+                          "check-queue-index"], None),
+         ("slice-rate", ["make", f"RATE_THREADS={threads['checks']}", "check-slice-rate"], None)],
+        [("slice-flow", ["make", f"THREADS={flow_threads}", "ci-flow"], None),
+         ("slice-early", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_early", threads["flow"],
                                  early="build/bin_slice/3_place.def"), partial),
-         ("top-synth", ["make", f"THREADS={heavy}", "SLICE_VIEWS=$(TOP)/views", "top-synth"], None),
-         ("top-early", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_early", heavy,
+         ("top-synth", ["make", f"THREADS={flow_threads}", "SLICE_VIEWS=$(TOP)/views", "top-synth"], None),
+         ("top-early", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_early", threads["flow"],
                                early="build/bin_writer/1_synth.v"), partial)],
     ]
     if not args.skip_mutants:
-        chains.append([("mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_mutants", longest,
-                                           only="mutants"), partial)])
+        chains.append([("top-mutants", signoff("signoff/bin_writer.toml", "build/signoff/ci_top_mutants",
+                                               threads["top-mutants"], only="mutants"), partial)])
+        chains.append([("slice-mutants", signoff("signoff/bin_slice.toml", "build/signoff/ci_slice_mutants",
+                                                 threads["slice-mutants"], only="mutants"), partial)])
 
     # the cell models and macro views are shared by several chains: build
     # them once first
