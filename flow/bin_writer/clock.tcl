@@ -336,10 +336,13 @@ for {set round 0} {$round < 40} {incr round} {
     set ctl_loads [list [$buffer findITerm A]]
 }
 
-# port budgets follow the built tree, then setup and hold are repaired
+# port budgets follow the built tree, then setup and hold are repaired; the
+# setup repair keeps the buffers at the ports, as the other stages do, since
+# sign-off wants one between each port and its logic (it took the one of
+# axi_wready away on the layout of revision 2.1)
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 report_checks -path_delay min -group_path_count 5000 -format end > $reports/4_cts.hold_before.txt
 report_checks -path_delay min -format full_clock_expanded >> $reports/4_cts.hold_before.txt
 # the delay cells are barred for their weak drive, but a hold buffer wants
