@@ -33,8 +33,14 @@ Clocks
 The block times ``clk_ctl`` as a clock generated from ``clk_core``, and the
 paths between the two domains as single-cycle paths of the core clock. The
 chip must deliver the two clocks to the block's pins with the divider's output
-edge aligned to the core clock edge. The block balances its control tree to its
-core tree from the pins on. ``clk_ctl`` must not be gated or stretched apart
+edge aligned to the core clock edge within 50 ps either way, at SS and at FF
+alike: a rising edge of ``clk_ctl`` may reach its pin up to 50 ps before or
+after the rising edge of ``clk_core`` that it goes with. The constraints add
+these 50 ps to the setup and hold uncertainty of every path between the two
+domains, in both directions, and the block is closed with them. A larger
+offset can lose a flush command or an interrupt without an error, or return a
+register read that mixes two values. The block balances its control tree to
+its core tree from the pins on. ``clk_ctl`` must not be gated or stretched apart
 from ``clk_core`` while either reset is released.
 
 
@@ -50,6 +56,9 @@ cycles of its own clock.
 ``rst_core_n`` is also the ARESETn of the AXI4 master. The interconnect's
 slave port facing the block must be reset by the same signal, because a core
 reset forgets every write that is outstanding and drops a pending handshake.
+``axi_awvalid`` and ``axi_wvalid`` are low while the pin is low, from the pin
+itself. ``rst_ctl_n`` is the ARESETn of the AXI4-Lite slave in the same way:
+``ctl_bvalid`` and ``ctl_rvalid`` are low while it is low.
 
 At power-up both resets are asserted together. They may be released in either
 order. After ``rst_core_n`` is released the block initializes its bin states
@@ -129,7 +138,9 @@ the interconnect.
 * Address and data are offered in the same cycle, and each channel holds its
   valid until its own handshake. The slave may accept them in either order.
 * At most 255 writes are outstanding. At one beat a cycle this covers a write
-  response latency of up to 255 cycles (300 ns) with no loss of rate.
+  response latency of up to 253 cycles (297 ns), counted from the W handshake
+  to the B handshake, with no loss of rate: a write counts as outstanding
+  from the cycle in which the master loads it.
 * ``axi_bready`` is high outside reset.
 * Complete groups are written with all strobes. The last group of each list
   is written with strobes up to its end marker.
@@ -273,7 +284,9 @@ clean checkout and writes them under ``build/handoff/bin_writer/`` and
        the kept M6 bands open for the top's wires.
    * - Liberty
      - Timing views at SS, TT and FF, one file a corner, each written in a
-       session of its own and without port drivers.
+       session of its own and without port drivers. The Liberty views model
+       the functional mode; shift and capture are timed from the netlist,
+       SPEF and their SDC.
    * - netlist
      - The final Verilog netlist with scan, clock gates and macros.
    * - SPEF

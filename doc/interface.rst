@@ -31,10 +31,13 @@ Clocks and resets
    * - ``rst_core_n``
      - in
      - Core reset, active low, asynchronous at the pin. It is also the
-       ARESETn of the AXI4 write master.
+       ARESETn of the AXI4 write master: ``axi_awvalid`` and ``axi_wvalid``
+       are low while it is low.
    * - ``rst_ctl_n``
      - in
-     - Control reset, active low, asynchronous at the pin.
+     - Control reset, active low, asynchronous at the pin. It is also the
+       ARESETn of the AXI4-Lite slave: ``ctl_bvalid`` and ``ctl_rvalid`` are
+       low while it is low.
    * - ``test_mode``
      - in
      - 0 in functional operation. 1 in the scan modes.
@@ -48,15 +51,18 @@ Clocks and resets
 
 Each reset pin is synchronized by two flip-flops of its own clock, so a
 reset takes effect two clock edges after the pin falls and ends two edges
-after it rises. A reset pulse must last at least four cycles of its clock.
-All registers reset synchronously. With a word offered from the release on,
-``prim_ready`` is first high at the 41st rising edge of ``clk_core`` after
-``rst_core_n`` rises.
+after it rises; only the AXI valids named above follow the pin itself. A
+reset pulse must last at least four cycles of its clock. All registers reset
+synchronously. ``prim_ready`` is first sampled high at the 41st rising edge
+of ``clk_core`` after ``rst_core_n`` rises, so a word offered from the
+release is accepted at that edge.
 
 While ``test_mode`` is 1 and ``scan_en`` is 0 (capture), the block runs on
 ``clk_core`` and ``clk_ctl`` as in functional operation, and each reset acts
-straight from its pin, without the synchronizer. ``clk_test`` clocks both
-domains only while ``scan_en`` is 1.
+straight from its pin, without the synchronizer, so ``prim_ready`` is first
+high at the 39th edge, and the handshakes have no extra cycle after a reset
+ends (``axi_bready`` rises in the cycle in which ``rst_core_n`` rises).
+``clk_test`` clocks both domains only while ``scan_en`` is 1.
 
 Primitive stream
 ----------------
@@ -92,7 +98,7 @@ Primitive stream
      - End of frame. The word's primitive is binned, and a flush follows it.
    * - 87:64
      - ``id``
-     - Primitive ID. IDs increase within a frame.
+     - Primitive ID. IDs increase within a frame, modulo 2**24.
    * - 63:48
      - ``x0``
      - Left bin column, signed.
@@ -181,18 +187,22 @@ the end marker of every bin (an empty bin's list is the marker alone),
 writes every partial group, waits for every write response, resets every
 bin to its first chunk, empties the free lists, sets ``STATUS.FLUSH_DONE``
 and closes the frame. A flush command during a flush, during BIST or while
-the core is in reset or initializing has no effect. A word accepted up to one
-core cycle after a flush command reaches the core belongs to the frame being
-flushed.
+the core is in reset or initializing has no effect. No word is accepted
+after a word with ``eof`` until its flush ends. A word accepted up to the
+fourth core edge after the edge that accepts the later of the
+``CTRL.FLUSH`` write's address and data belongs to the frame being flushed,
+and no later word is accepted until the flush ends.
 
 The heap holds chunks 0 to ``HEAP_CHUNKS - 1``. ``STATUS.HEAP_EXHAUSTED`` is
-set while a frame is open and the allocator's next chunk has reached the
-core's copy of ``HEAP_CHUNKS``, and ``IRQ_STATUS.HEAP`` is set when it becomes
+set when, in an open frame, the allocator's next chunk reaches the core's
+copy of ``HEAP_CHUNKS``, and ``IRQ_STATUS.HEAP`` is set when it becomes
 set. Appends that need a new chunk then wait once the slices' spare chunks
 are used up, which stops the primitive port in turn. With ``HEAP_CHUNKS`` at
 1,024 or below the heap has no chunk to hand out, and both bits are set when
-the frame starts. ``STATUS.HEAP_EXHAUSTED`` is cleared by a write that raises
-the core's copy, or when the next frame starts. Write addresses are computed
+the frame starts, also when the frame before ended exhausted.
+``STATUS.HEAP_EXHAUSTED`` stays set after the flush and ``FLUSH_DONE``, and
+is cleared only by a write that raises the core's copy, or when the next
+frame starts. Write addresses are computed
 modulo 2**40. A
 write to ``HEAP_CHUNKS`` during a frame that raises it above the core's copy
 raises the copy at once, and binning resumes. A lower value, a write to
@@ -346,8 +356,8 @@ set.
      - ``HEAP_CHUNKS``
      - RW
      - 16384
-     - Bits 14:0. Values above 16,384 act as 16,384, values below 1,024 as
-       1,024.
+     - Bits 14:0, read back as written. Values above 16,384 act as 16,384,
+       values below 1,024 as 1,024.
    * - 0x020
      - ``HEAP_NEXT``
      - RO
@@ -403,12 +413,14 @@ domain. A transaction already accepted completes normally, and a command that
 was accepted before the core reset and had not reached the core is lost.
 
 A control reset alone returns the control registers to their reset values
-and cancels a transaction in progress on the control port. The core goes on
+and cancels a transaction in progress on the control port. An event while the
+control domain is in reset sets no ``IRQ_STATUS`` bit. The core goes on
 with its frame, flush or BIST and keeps the heap that it copied, and the
 reset value of ``HEAP_CHUNKS`` does not raise the core's copy.
 
 Bin-state initialization takes 32 core cycles after a core reset and after
-BIST. During it ``prim_ready`` and the control readies are low.
+BIST. During it ``prim_ready`` is low, and after a core reset the control
+readies are low too.
 
 Slice ports
 -----------
@@ -456,9 +468,10 @@ are ignored.
    * - ``fl_credit``
      - out
      - One free-list slot freed. The slice grants 16. During a flush the
-       slice empties its free list and spares and drops every chunk that
-       arrives until four cycles after ``cmd_flush_done``, and from then on
-       pulses one credit for each chunk emptied or dropped. The top sends no
+       slice empties its free list and spares, drops every chunk that it
+       samples at the first three edges after the edge that samples
+       ``cmd_flush_done`` high, and keeps those from the fourth on; it pulses
+       one credit for each chunk emptied or dropped. The top sends no
        chunk to a slice from the cycle after it samples that slice's
        ``cmd_flush_done`` until the next frame starts.
    * - ``fl_starve``
@@ -518,8 +531,22 @@ Limits
 ------
 
 ``prim_ready`` stays high at one primitive a cycle for boxes up to 13 bins
-wide and one row tall, repeated, alternating or rotating over four rows
-(``peak`` run of the bench, 1000 primitives per 1,000 cycles). Boxes that
+wide and one row tall in the three phases of the bench's ``peak`` run, 800
+words each: one box repeated, two boxes alternating, and eight places over
+four rows (1000 primitives per 1,000 cycles). With alternating boxes
+``prim_ready`` can fall for two cycles where two bins of a lane reach the
+ends of their chunks together, because the lane's hold counts the request in
+the write stage, whose hand-off has already taken its spare, as a second
+possible hand-off; the queue absorbs the first such holds, and 2,100 words
+alternating between x 0..12 and x 16..28 of one row, IDs in steps of 1, give
+998 primitives per 1,000 cycles (``tests/top_rates.py``,
+``runs/top_rates.rst``). At the top, 13-wide boxes that rotate over rows
+``y0``, ``y0 + 2``, ... of one slice row (box ``n`` on row ``y0 + 2 (n mod
+R)``, IDs in steps of 1, 2,100 words, x offsets 0 to 3) give 998 primitives
+per 1,000 cycles for R = 2, 994 for 3, 988 for 4, 991 for 6 and 805 to 806
+for 8 (same run): two, three and six rows hold 990, four rows come 2 short of
+it, and eight rows, whose bins of one lane complete in lock step, lose a
+fifth. Boxes that
 rotate over several rows of one slice bring several bins of a lane to the
 ends of their groups within a few cycles of each other. Each lane has six
 staging slots for such bursts, and the slice-level rotation cases (``make

@@ -100,9 +100,11 @@ an exhausted heap.
 Heap exhaustion and the flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The heap is exhausted while a frame is open and the allocator has reached the
-copied limit. ``STATUS.HEAP_EXHAUSTED`` follows this condition and is cleared
-by a raise, and ``IRQ_STATUS.HEAP`` is set when it begins. Lanes whose spares
+The heap is exhausted when, in an open frame, the allocator reaches the
+copied limit. ``STATUS.HEAP_EXHAUSTED`` is set then and stays set after the
+flush and ``FLUSH_DONE``, until a raise or the next frame start, and
+``IRQ_STATUS.HEAP`` is set when it begins, also at a frame start that finds
+no chunk while the frame before ended exhausted. Lanes whose spares
 run out hold at issue, the queues fill, and ``prim_ready`` falls.
 
 A flush stops the primitive port, waits until the broadcast registers are
@@ -446,7 +448,10 @@ Clocks, resets and modes
 
 ``ctl_clk`` clocks only ``ctl_regs``. Its tree is balanced to the insertion
 delay of the core tree. The paths between the two domains are timed as
-ordinary synchronous paths of one core cycle, and no synchronizer is used. A
+ordinary synchronous paths of one core cycle, and no synchronizer is used.
+The chip may deliver ``clk_ctl`` up to 50 ps before or after ``clk_core``
+(integration notes, Clocks), and the SDC adds these 50 ps to the setup and
+hold uncertainty of the paths between the two domains in both directions. A
 command or a heap update that the control domain holds for one control cycle
 is seen by the core in two core cycles, and the hand-over makes the core act on
 it once.
@@ -473,7 +478,12 @@ A synchronous reset cannot reach a register whose clock gate is closed. Each
 While a domain is in reset, none of its ports accepts a transfer. The control
 port also holds its readies low while the core is in reset or initializing,
 since its commands act in the core. ``rst_core_n`` is the ARESETn of the AXI4
-master, and the interconnect's port is reset with the core. After a core reset
+master, and the interconnect's port is reset with the core; ``rst_ctl_n`` is
+that of the AXI4-Lite slave. Each ``reset_sync`` also gives a copy of the
+port reset that is low while its pin is low, and the AXI valids of its port
+(``axi_awvalid`` and ``axi_wvalid``, ``ctl_bvalid`` and ``ctl_rvalid``) are
+gated with it, so that they fall with the pin; the readies follow the
+synchronized port reset. After a core reset
 the slices run the 32-cycle bin-state initialization, then grant their
 credits (``PRIM_QUEUE_DEPTH + 1`` primitive slots and 16 free-list slots) one a
 cycle. The top grants two drain slots to each slice in the same way. Neither
@@ -768,9 +778,14 @@ into delta steps, about 30 bytes a primitive, and slice 0's link runs at about
 60%.
 
 In the second phase, every primitive covers one quad in every slice with
-absolute entries, 128 bytes or four beats a primitive. The drain is saturated,
-and a slice appends about one cycle in four. This phase gives the top's
-activity and ``beats_per_kcycle``, which must reach 990.
+absolute entries, 128 bytes or four beats a primitive, at eight places in
+turn. The drain is saturated, and a slice appends about one cycle in four.
+This phase gives the top's activity and ``beats_per_kcycle``, which must
+reach 990; the drain target is stated for this workload. Completions in
+lock step lower it: where
+every bin completes a group within the same few words, as in a sweep of all
+32 quad positions in turn, the staging slots fill and the drain runs below
+990.
 
 The port limits a slice's steady share to well below its link, so a link is
 busy only in bursts, when several groups complete together. Two drain slots

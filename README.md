@@ -57,12 +57,12 @@ on the kit's typical-only view and are estimates.
 | Clock, slice | 1.176 ns at SS, 5% derates | met: setup +45.5 ps, hold +10.3 ps, all modes, SS and FF | clean run, slice |
 | Clock, top | 1.176 ns / 2.352 ns | met: setup +42.1 ps, hold +10.0 ps, all modes, SS and FF; slices by their views | clean run, top |
 | Clock, flat across the hierarchy | 1.176 ns | met in OpenSTA: setup +36.5 ps at SS, hold +8.7 ps at FF (func and capture); shift setup +3,486 ps, hold +10.8 ps at FF | own checks, `make check-flat-timing` |
-| Drain rate (`workload`) | 990 beats per 1000 cycles | 995 | bench of both levels' clean runs |
+| Drain rate (`workload`: one quad in every slice with absolute entries, at eight places in turn; completions of every bin in lock step give less) | 990 beats per 1000 cycles | 995 | bench of both levels' clean runs |
 | Peak rate (`peak`) | 990 primitives per 1000 cycles | 1000 in all three phases (repeated, alternating and rotating boxes) | bench of both levels' clean runs |
 | Rotation over several rows at slice level | 990 primitives per 1000 cycles | met: 996, 998, 999, 1000, 991, 995, 1000 (release 1.1: 808 to 951) | `make check-slice-rate`, own checks |
 | Skew in a slice | 80 ps | 47.5 ps (sign-off); flat 52.7 ps SS, 29.1 ps FF | clean run, slice; own checks |
 | Skew across the hierarchy | 100 ps | 90.9 ps SS, 60.2 ps FF (func and capture), 66.4 ps in shift; 52.7 ps inside a slice | own checks, `make check-flat-timing` |
-| 2.2% (slice), 6.3% (top's own cells) share | 32% of cells | 2.2% (slice), 6.3% (top's own cells) | `make slice-layout-check`, `make top-layout-check` |
+| SLVT share | 32% of cells | 2.2% (slice), 6.3% (top's own cells) | `make slice-layout-check`, `make top-layout-check` |
 | Slice outline | 1.6:1, 52% start (the area goal waits for this revision's figure) | 97.470 x 154.710 um die (15,080 um2), 95.310 x 152.550 um core, 1.601:1, derived from the first synthesis | clean run, slice; `doc/plan.rst` |
 | Die | derived from the slice (goal to return) | 476.226 x 355.860 um (169,470 um2), channels of 11.988 and 11.882 um | clean run, top |
 | Slice layers | signals M1 to M6, a third of M6 kept | M2 to M6, no slice wire in the kept bands | `make slice-layout-check` |
@@ -141,12 +141,14 @@ sign-off, and the tools listed in `tools/README.rst`. Open tools (OpenROAD,
 OpenSTA, KLayout, Verilator) do the rest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off of
-the sources (lock, design, bench and mutants), the bench with the primitive
-queue's index check bound in, the slice-level rate cases, the slice flow
-through global placement with its equivalence proof and floorplan check, and
-the early constraint checks of both levels. Independent chains of these
-steps run side by side, each with a fixed share of `THREADS`, and the run
-ends with a count of passed and failed steps.
+the sources of both levels (lock, design, bench with the extra benches,
+coverage, and the mutants of each level's draw), the bench with the
+primitive queue's index check bound in, the slice-level rate cases, the
+slice flow through global placement with its equivalence proof and floorplan
+check, and the early constraint checks of both levels. Independent chains of
+these steps run side by side, each with a fixed share of the machine's
+threads (`CI_JOBS`, by default all of them; the flow keeps four), and the
+run ends with a count of passed and failed steps.
 
 `make` builds both levels from the RTL to GDS and collects their hand-off
 views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
