@@ -546,3 +546,16 @@ word that a later group's write is about to reach is read by the separate
 urgent rule in that cycle, so the order can delay a group's first flit but
 never change its words. They were simulated only in the check's own runs.
 
+
+Revision 2.1
+------------
+
+The clean run of revision 2.1 (commit 1af5790, *Revision 2.1: two port
+defects and the control clock's alignment*) drew the same mutants at both
+levels and left the same survivors: slice 15, 16, 30, 32, 99 and 110, and
+top 9, 19, 20, 25, 93 and 105, with 26 of 30 and 18 of 20 caught at each
+level. One mutant of the top's draw lies on a line that commit 3c8e004
+changed (mutant 2, ``ctl_regs.sv:107``, ``~have_data`` inverted in
+``ctl_wready``), and it was caught; none changes the gating of the valids
+or the clearing of the heap event's edge register, which
+``tb/port_rules_tb.sv`` tests.

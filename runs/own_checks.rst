@@ -120,6 +120,35 @@ with code 1 (make with code 2), and every good run with code 0.
        removed, case ``step4_rows3``.
      - ``BENCH FAIL``, with wrong lists and ``slot_room`` failing
      - ``BENCH PASS`` on all seven cases of the committed RTL, rate about 860
+   * - ``tb/port_rules_tb.sv``, run ``heap_irq`` (an extra bench of the
+       top's sign-off)
+     - The RTL of 2de0d22, before the mend of the heap interrupt.
+     - ``BENCH FAIL``, 8 errors: IRQ_STATUS 0 and ``ctl_irq`` low at the start
+       of the frames after the first with HEAP_CHUNKS at 1,024 or below
+     - ``BENCH PASS`` on the RTL of 3c8e004
+   * - ``tb/port_rules_tb.sv``, run ``aresetn``
+     - The RTL of 2de0d22, before the AXI valids were gated with the pins.
+     - ``BENCH FAIL``, 40 errors: ``axi_awvalid`` and ``axi_wvalid`` high at
+       two core edges with ``rst_core_n`` low, ``ctl_rvalid`` and
+       ``ctl_bvalid`` at three control edges with ``rst_ctl_n`` low
+     - ``BENCH PASS`` on the RTL of 3c8e004
+   * - ``scripts/flat_timing.tcl``, the paths between ``ctl_clk`` and
+       ``core_clk`` with ``clk_ctl`` 50 ps early and late
+     - The layout of revision 2.0 (built again from 2de0d22), the flow's own
+       netlists and SPEF, func at SS and FF, ``FLAT_CTL_ALIGNMENT_PS=50``.
+     - ``func SS: FAIL hold slack -22.34 ps from core_clk to ctl_clk with
+       ctl_clk at 50 ps``; at FF -19.76 ps the same way and -4.97 ps from
+       ``ctl_clk`` to ``core_clk`` with ``ctl_clk`` at -50 ps
+     - see ``runs/revision21_signoff.rst``
+   * - CI's ``slice-sources`` step (``signoff run signoff/bin_slice.toml
+       --only lock,design,bench,coverage``)
+     - Copy of the RTL whose lane 1 counts every request in flight as one of
+       its bin in the hold check (``LANE == 2'd1 ||`` in place of the
+       same-bin compare of ``rtl/slice/bin_lane.sv``).
+     - lock, design and bench PASS; coverage FAIL: ``run case=step3_rows3 of
+       slice_stall_tb does not pass``, the drain's ``slot_room`` assertion of
+       lane 1 failing
+     - every step passes on the committed RTL (``runs/revision21_signoff.rst``)
 
 The flat timing runs used the flow's own netlists and parasitics
 (``build/bin_writer/6_final.v`` and ``.spef``, the same of the slice) in

@@ -466,3 +466,53 @@ named in the last column give the paths, causes and fixes.
      - 0 in the sampled windows
      - 
      - ``revision2_signoff.rst``
+   * - first top run of revision 2.1 (commit 3c8e004 on the slice of
+       revision 2.0)
+     - top
+     - GDS, sign-off: SIGNOFF FAIL, ``electrical`` (``port_buffers``:
+       ``axi_wready`` unbuffered)
+     -
+     -
+     - 13 edges over by one track (flow)
+     -
+     - 169,470 die
+     - ``revision21_signoff.rst``
+   * - clean run of revision 2.1 (commit 1af5790, ``make signoff THREADS=8
+       SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record``, 69 minutes)
+     - slice
+     - GDS, sign-off: SIGNOFF PASS, 27 checks
+     - +45.5 / 0
+     - +10.3
+     - 3 edges over by one track (flow)
+     - 0 in 36 of 160 windows
+     - 15,080 die
+     - ``revision21_signoff.rst``
+   * - the same run
+     - top
+     - GDS, sign-off: SIGNOFF PASS, 29 checks
+     - +63.9 / 0
+     - +9.9
+     - 1 edge over by one track (flow)
+     - 0 in 346 of 1,728 windows
+     - 169,470 die
+     - ``revision21_signoff.rst``
+   * - own checks of that run, flat timing in OpenSTA with the alignment
+       runs
+     - flat
+     - own checks: all PASS
+     - +45.5 at SS
+     - +9.9 at FF
+     -
+     -
+     -
+     - ``revision21_signoff.rst``
+   * - top with routability-driven global placement, on the clean run's
+       slice
+     - top
+     - routing (flow)
+     - +9.3 / 0 at global route
+     - -8.4 at global route
+     - 1 edge over by one track, the same edge
+     -
+     - 169,470 die
+     - ``revision21_signoff.rst``

@@ -56,19 +56,19 @@ bin_writer,bench_slice_window_from_ns,149
 bin_writer,bench_slice_window_to_ns,606
 bin_writer,bench_top_window_from_ns,716
 bin_writer,bench_top_window_to_ns,3249
-bin_writer,cell_area_um2,3632.81
+bin_writer,cell_area_um2,3657.01
 bin_writer,core_area_um2,167677
 bin_writer,die_area_um2,169470
-bin_writer,excepted_endpoints,2544
-bin_writer,exceptions,12
-bin_writer,hold_slack_ns,0.009979
-bin_writer,max_delays_ns,7.5
+bin_writer,excepted_endpoints,2560
+bin_writer,exceptions,14
+bin_writer,hold_slack_ns,0.009893
+bin_writer,max_delays_ns,11.028
 bin_writer,period_ns,1.176
-bin_writer,power_mw,191.13
-bin_writer,setup_slack_ns,0.04214
-bin_writer,synth_cells,11878
+bin_writer,power_mw,191.113
+bin_writer,setup_slack_ns,0.063859
+bin_writer,synth_cells,11919
 bin_writer,timed_endpoints,38478
-bin_writer,wire_length_um,766884
+bin_writer,wire_length_um,773618
 bin_writer-eco,bench_beats_per_kcycle,995
 bin_writer-eco,bench_cycles,4253
 bin_writer-eco,bench_peak_pattern1_prims_per_kcycle,1000
