@@ -37,8 +37,10 @@ edge aligned to the core clock edge within 50 ps either way, at SS and at FF
 alike: a rising edge of ``clk_ctl`` may reach its pin up to 50 ps before or
 after the rising edge of ``clk_core`` that it goes with. The constraints add
 these 50 ps to the setup and hold uncertainty of every path between the two
-domains, in both directions, and the block is closed with them. A larger
-offset can lose a flush command or an interrupt without an error, or return a
+domains, in both directions, and the block meets setup and hold with them
+at SS and FF. Flat timing with ``clk_ctl`` moved 50 ps either way, and the
+uncertainty removed, leaves at least 21 ps of hold on every crossing path
+(``runs/revision21_signoff.rst``). A larger offset can lose a flush command or an interrupt without an error, or return a
 register read that mixes two values. The block balances its control tree to
 its core tree from the pins on. ``clk_ctl`` must not be gated or stretched apart
 from ``clk_core`` while either reset is released.
