@@ -503,9 +503,11 @@ above.
      - ``bin_lane.sv:220``, ``append & !use_delta`` stuck at 1 in lane 3
      - slice 31 above, unchanged
    * - 32
-     - ``bin_lane.sv:445``, one same-bin compare of lane 1's hold check
-       stuck at 0
-     - new, not caught and not argued
+     - ``bin_lane.sv:445``, in lane 1's hold check, the ``seen`` term of
+       the request in the issue stage held at 0
+     - not caught: the hold counts that request's bin twice, so it can only
+       hold more often and lose rate, never admit a completion without a
+       slot (below)
    * - 99
      - ``group_drain.sv:191``, reset input of the clock gate of word 1 of
        slot 3 in lane 3 held inactive
@@ -518,18 +520,40 @@ above.
        word is still read, and the urgent rule reads a word that a later
        write is about to reach in that cycle (see below)
 
-Survivor 32 removes one of the 25 same-bin compares of lane 1, so the hold
-can count one request fewer for a bin and admit a completion for which no
-slot is free. It can show only when a ring is full. The rate cases seldom
-fill a ring of six, so ``tb/slice_stall_tb.sv`` was added: it runs the
-seven rotation cases with the drain credits held for 60 of every 160 cycles,
-which lowers the rate to about 860 and fills the rings. With every compare
-of lane 1 removed, that bench fails ``step4_rows3`` with wrong lists, and
-the rate bench passes all seven cases. The single compare of the draw was
-not caught by it (``signoff run signoff/bin_slice.toml --only mutants``,
-and again in the clean run). Mutant 32 stays a listed miss. Which of the 25
-compares the check mutated was not traced, and no stimulus aimed at it was
-written.
+The hold check counts, for each request of the set, whether its bin can
+complete among the set, and ``seen`` keeps a bin from being counted again
+for a later request of the same bin. Mutant 32 forces ``seen`` of lane 1's
+issue stage to 0: the mutation cell in the check's mutated netlist ANDs the
+OR of the three same-bin compares of the issue stage against the write,
+update and read stages with the mutant's select. A bin with requests in an
+earlier stage and in issue is then counted twice, so the lane holds when
+the completing bins equal its free slots as well as when they outnumber
+them. The mutant can only add holds, and no group or list changes. A copy
+of the RTL with that one change gave the same figures as the check's
+mutated netlist with mutant 32 selected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Committed RTL
+     - Mutant 32
+   * - ``step4_rows2``, rate bench
+     - 999
+     - 998
+   * - ``step4_rows3``, stall bench
+     - 862
+     - 861
+   * - ``repeated``, stall bench
+     - 880
+     - 877
+
+The other four rate cases and four stall cases gave equal figures. Every
+rate case stays at 990 or more, so the rate bench, which judges only the
+lists, and ``make check-slice-rate``, which judges the 990, both pass.
+Catching it at the ports needs a cycle-exact rate for a case in which one
+lane's free slots often equal its completing bins, which the plan does not
+give, so mutant 32 stays a listed miss.
 
 The extra benches caught no mutant beyond the design's own bench in this
 draw: the check gives 86.7% and 90.0% for the own bench alone too.

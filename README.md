@@ -123,9 +123,10 @@ holds the 52% start meanwhile.
 Known weaknesses: power, IR drop and macro timing rest on the kit's
 typical-only register-file views; DRC ran on a sample of windows (36 of 160
 in the slice, 346 of 1,728 at the top); the equivalence proofs of the slice
-start from a four-cycle reset (`runs/equivalence.rst`); slice mutant 32 (one
-same-bin compare of the hold check) survives the stall bench
-(`tb/slice_stall_tb.sv`) and is neither caught nor argued, and the other
+start from a four-cycle reset (`runs/equivalence.rst`); slice mutant 32 (the
+issue stage's `seen` term of lane 1's hold check held at 0) survives: it
+only adds holds, at most 3 primitives per 1,000 in the bench cases, and no
+bench judges the rate that exactly; the other
 survivors (slice 15, 16, 30, 99, 110; top 9, 19, 20, 25, 93, 105) are
 argued invisible at the ports from the RTL (`runs/mutants.rst`); a copy of
 the RTL whose lane 1 counts every request in flight as one of its bin in
