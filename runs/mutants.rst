@@ -529,8 +529,10 @@ update and read stages with the mutant's select. A bin with requests in an
 earlier stage and in issue is then counted twice, so the lane holds when
 the completing bins equal its free slots as well as when they outnumber
 them. The mutant can only add holds, and no group or list changes. A copy
-of the RTL with that one change gave the same figures as the check's
-mutated netlist with mutant 32 selected:
+of the RTL with that one change ran all seven cases of both benches, and
+the check's mutated netlist with mutant 32 selected ran ``step4_rows2``,
+``step4_rows3`` and ``repeated`` of both; the two gave the same figures in
+those six runs:
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +550,7 @@ mutated netlist with mutant 32 selected:
      - 880
      - 877
 
-The other four rate cases and four stall cases gave equal figures. Every
+The other six rate cases and five stall cases of the copy gave the committed RTL's figures. Every
 rate case stays at 990 or more, so the rate bench, which judges only the
 lists, and ``make check-slice-rate``, which judges the 990, both pass.
 Catching it at the ports needs a cycle-exact rate for a case in which one
