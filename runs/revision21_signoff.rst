@@ -249,8 +249,25 @@ bin in the hold check passed lock, design and bench of the slice's sources
 step and failed its coverage run, on ``step3_rows3`` of the stall bench
 (``own_checks.rst``).
 
+Release runs
+------------
+
+In the clean run's build, after its own checks:
+
+.. code-block:: text
+
+   signoff run signoff/bin_slice.toml --release -j 14     (15:55 to 16:10)
+   SIGNOFF PASS bin_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff run signoff/bin_writer.toml --release -j 14    (16:10 to 16:35)
+   SIGNOFF PASS bin_writer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compared 25 of 25 figures of the slice and 26 of 26 of the top
+equal to those that the clean run wrote, and coverage and mutants passed
+with the design's own bench alone (lines 99.1% and 99.2%, branches 98.2%
+and 98.5%, mutants 86.7% and 90.0% of control at both levels).
+
 Not run
 -------
 
-The release runs (``--release``) of this layout are recorded in
-*Runs* where they were made.
+DRC ran on the sampled windows alone (36 of 160 in the slice, 346 of 1,728
+at the top). The outline goals are not yet back in the locked limits.

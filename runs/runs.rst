@@ -516,3 +516,22 @@ named in the last column give the paths, causes and fixes.
      -
      - 169,470 die
      - ``revision21_signoff.rst``
+   * - release runs of revision 2.1 (``--release``) in the clean run's
+       build
+     - slice
+     - whole sign-off at the release bars: SIGNOFF PASS, 28 checks
+     - +45.5 / 0
+     - +10.3
+     -
+     - 0 in the sampled windows
+     -
+     - ``revision21_signoff.rst``
+   * - the same
+     - top
+     - whole sign-off at the release bars: SIGNOFF PASS, 30 checks
+     - +63.9 / 0
+     - +9.9
+     -
+     - 0 in the sampled windows
+     -
+     - ``revision21_signoff.rst``

@@ -49,8 +49,10 @@ AXI valids mended, and with a budget of 50 ps for the alignment of `clk_ctl`
 to `clk_core` in the constraints (`runs/revision21_signoff.rst`). Its clean
 run, `make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` at
 commit 1af5790 in a clean checkout with an empty build folder, gave SIGNOFF
-PASS at both levels, and the own checks passed. It is not a release yet:
-the outline goals are still to return to the limits (Status).
+PASS at both levels, the own checks passed, and the release runs of both
+levels (`--release`, in the same build) passed too. It is not named a
+release, because the outline goals are still to return to the locked
+limits (Status).
 
 Release 1.1's functional ECO no longer applies to the layout, and its patch
 and scripts stay in `eco/release11/` and `tools/eco_release11/`; they run at
@@ -102,8 +104,9 @@ top (29 checks passed), and the own checks passed on its final netlists and
 parasitics: scan shift through all 34 chains, the four-state reset, memory
 BIST, the queue index check, the slice-level rotation cases, and flat timing
 in OpenSTA (all six mode and corner runs and the four alignment runs of
-`clk_ctl`). `runs/signoff.csv` holds the recorded figures. Release runs of
-this layout are recorded in `runs/runs.rst` where they were made.
+`clk_ctl`). `runs/signoff.csv` holds the recorded figures. The release
+runs in the same build gave SIGNOFF PASS at both levels (28 and 30 checks),
+with every recorded figure equal.
 
 Open, as `signoff/pending` lists:
 
