@@ -256,9 +256,9 @@ In the clean run's build, after its own checks:
 
 .. code-block:: text
 
-   signoff run signoff/bin_slice.toml --release -j 14     (15:55 to 16:10)
+   signoff run signoff/bin_slice.toml --release -j 14     (15:55 to 16:08)
    SIGNOFF PASS bin_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-   signoff run signoff/bin_writer.toml --release -j 14    (16:10 to 16:35)
+   signoff run signoff/bin_writer.toml --release -j 14    (16:08 to 16:31)
    SIGNOFF PASS bin_writer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``record`` compared 25 of 25 figures of the slice and 26 of 26 of the top
