@@ -200,15 +200,32 @@ where revision 2.0 left none:
        comment: capacity:17 usage:18 congestion:1
        bbox = (13.6800, 185.2500) - (14.2500, 185.8200) on Layer -
 
-The edge lies in the strip beside the control port's pins on the west
-edge, where the control registers crowd (376 cells, 200 of them flops, in
-x 8 to 20 um and y 180 to 191 um), and its wires are those of the control
-registers, two leaf clock nets and two link repeaters. One try, the
-top's second global placement made routability-driven, left the same edge
-with the same nets (and hold at FF 8.4 ps short at global route), so it was
-not kept. Detailed routing cleared the edge, and the routed ECO stage's
-incremental route left two edges over by one track each, which it cleared
-too. The item stands in ``signoff/pending`` as ``top_global_route``.
+The edge lies in the strip at the row channel, near the west edge, where
+the drain collectors' staging flops and their output select crowd (376
+cells, 200 of them flops, in x 8 to 20 um and y 180 to 191 um). Its 18 nets
+are the collectors' scan links and data inputs, two leaf clock nets, two
+link repeaters and three select nets of 35 to 50 pins. Two tries were run
+on the clean run's slice, from placement on, and neither was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Global route
+     - Timing at global route
+   * - second global placement routability-driven
+     - the same edge, with the same nets
+     - hold at FF -8.4 ps (30 ends)
+   * - the collectors' flops padded by two sites on each side in the
+       second global placement
+     - 98 edges over by one track; the report's sample lies near the
+       east edge of slices 0 and 4 (x 126 to 130 um) and at the strip's
+       boundary with slice 4 (x 32.5 um)
+     - setup at SS -1.4 ps, hold at FF -0.9 ps
+
+Detailed routing cleared the edge of the clean run, and the routed ECO
+stage's incremental route left two edges over by one track each, which it
+cleared too. The item stands in ``signoff/pending`` as ``top_global_route``.
 
 CI
 --

@@ -535,3 +535,13 @@ named in the last column give the paths, causes and fixes.
      - 0 in the sampled windows
      -
      - ``revision21_signoff.rst``
+   * - top with the drain collectors' flops padded, on the clean run's
+       slice
+     - top
+     - global route (flow)
+     - -1.4 / -1.4 at global route
+     - -0.9 at global route
+     - 98 edges over by one track
+     -
+     - 169,470 die
+     - ``revision21_signoff.rst``

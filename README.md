@@ -114,7 +114,8 @@ Open, as `signoff/pending` lists:
   lane 0 group buffer's pin edge, where the copies of lanes 2 and 3 cross
   the middle macro column on M6 (`runs/revision2.rst`).
 - The top's global route leaves one gcell edge over by one track in the
-  strip beside the control port's pins (`runs/revision21_signoff.rst`).
+  strip at the row channel, where the drain collectors crowd
+  (`runs/revision21_signoff.rst`).
 
 Detailed routing finds the tracks free in both. The goal is none.
 
