@@ -261,6 +261,12 @@ passed 11 of 11 steps in 29.9 minutes:
    * - top synthesis and early checks
      - 54 and 264
 
+The same command in a clean clone of commit 2859612, with one top flow of
+three minutes beside it and the machine otherwise idle, passed 11 of 11
+steps in 792 seconds (13.2 minutes); the top's mutants took 791 s, the
+slice's 505 s, the slice's early checks 340 s, the top's sources 231 s and
+the slice's 205 s.
+
 A copy of the RTL whose lane 1 counts every request in flight as one of its
 bin in the hold check passed lock, design and bench of the slice's sources
 step and failed its coverage run, on ``step3_rows3`` of the stall bench

@@ -139,7 +139,8 @@ bench's coverage run (`runs/own_checks.rst`); at the top, boxes that rotate
 over four rows of one slice give 988 primitives per 1,000 cycles and over
 eight rows 805, below the 990 that `peak` holds (`runs/top_rates.rst`); the
 cell counts are 46% over the specification's estimate of 213,000 placed
-cells; CI's time depends on the machine's load (29.9 minutes for commit
+cells; CI's time depends on the machine's load (13.2 minutes for commit
+2859612 with one three-minute top flow beside it, 29.9 minutes for commit
 c3fcba3 beside a top sign-off, `runs/revision21_signoff.rst`); the bench
 may list at most 12 runs, so the reset stimulus of release 1.0 went into
 the `resets` run, and its window for top mutant 20 of release 1.0 depends on
