@@ -884,9 +884,9 @@ twice each level's estimate (50,000 and 26,000) as a ceiling on synthesis, not
 as a new estimate, and nothing in the design comes near it. The measured
 counts stand beside the estimates in the measured results below.
 
-Revision 2.0 leaves the estimates: its slice synthesizes to 29,681 cells
-and places 36,518, and the block places 312,272 cells (8 x 36,518 and the
-top's 20,128), 47% over the estimate. The cause is the six staging slots,
+Revision 2.1 leaves the estimates: its slice synthesizes to 29,681 cells
+and places 36,518, and the block places 311,703 cells (8 x 36,518 and the
+top's 19,559), 46% over the estimate. The cause is the six staging slots,
 about 3,500 registers a slice with their clock gates, select and hold
 buffers, which the slice-level rates need (section Staging queue). The
 queue depth moves the slice by less than 1% (29,713 cells at depth 12).
@@ -908,7 +908,7 @@ Measured results
    * - Figure
      - Target
      - Release 1.0 (release runs and checks)
-     - Revision 2.0 (clean run and own checks)
+     - Revision 2.1 (clean run and own checks)
    * - ``beats_per_kcycle`` (``workload``)
      - 990 or more
      - 995
@@ -925,21 +925,21 @@ Measured results
      - about 25,000 and 13,000 planned
      - 21,195 and 11,917 synthesized, 26,283 and 19,336 placed, 229,600 placed
        in all
-     - 29,681 and 11,878 synthesized, 36,518 and 20,128 placed, 312,272
+     - 29,681 and 11,919 synthesized, 36,518 and 19,559 placed, 311,703
        placed in all
    * - setup WNS, both levels, every mode
      - 0 or better
      - slice +57.5 ps, top +58.7 ps, flat +14.6 ps
-     - slice +45.5 ps, top +42.1 ps, flat +36.5 ps
+     - slice +45.5 ps, top +63.9 ps, flat +45.5 ps
    * - skew inside a slice, across the hierarchy
      - 80 ps, 100 ps
      - 39.3 ps (slice's run), 77.9 ps (flat, SS), 42.1 ps in a slice (flat)
-     - 47.5 ps (slice's run), 90.9 ps (flat, SS), 52.7 ps in a slice (flat)
+     - 47.5 ps (slice's run), 89.4 ps (flat, SS), 52.7 ps in a slice (flat)
    * - SLVT share
      - 32% at most
      - 2.8% (slice), 4.1% (top)
-     - 2.2% (slice), 6.3% (top)
+     - 2.2% (slice), 7.3% (top)
    * - IR drop, slice and top
      - 0.6%, 1.8%
      - 0.23%, 0.72% (estimates)
-     - 0.21%, 0.78% (estimates)
+     - 0.21%, 0.84% (estimates)

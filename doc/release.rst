@@ -1,10 +1,45 @@
 Binning list writer: releases
 =============================
 
+Revision 2.1
+------------
+
+Revision 2.1 is the head. It is revision 2.0 with two port defects mended
+in the top's RTL (the heap interrupt at a frame start that finds the heap
+exhausted again, and ``axi_awvalid``, ``axi_wvalid``, ``ctl_bvalid`` and
+``ctl_rvalid`` while their reset pin is low) and a budget of 50 ps for the
+alignment of ``clk_ctl`` to ``clk_core`` in the top's constraints. The slice
+is that of revision 2.0. Its clean run at commit 1af5790 gave SIGNOFF PASS
+at both levels, the own checks passed, and the release runs of both levels
+in the same build gave SIGNOFF PASS (*Revision 2.1: two port defects and
+the control clock's alignment*, in runs/). It is not named a release: the
+outline goals are still to return to the locked limits, and the global
+routes of both levels leave a few gcell edges over by one track, which
+detailed routing clears.
+
+.. list-table:: Figures of the clean run of revision 2.1
+   :header-rows: 1
+
+   * - Figure
+     - ``bin_slice``
+     - ``bin_writer``
+   * - verdict, release run
+     - SIGNOFF PASS, 27 checks; 28 at the release bars
+     - SIGNOFF PASS, 29 checks; 30 at the release bars
+   * - setup at SS / hold at FF
+     - +45.5 ps / +10.3 ps
+     - +63.9 ps / +9.9 ps
+   * - virus power, drop
+     - 23.25 mW, 0.213% (estimate)
+     - 191.1 mW, 0.842% (estimate)
+   * - cells after synthesis / placed
+     - 29,681 / 36,518
+     - 11,919 / 19,559
+
 Revision 2.0
 ------------
 
-Revision 2.0 is the head after release 1.1. It gives each lane six staging
+Revision 2.0 followed release 1.1. It gives each lane six staging
 slots with the slot accounting of release 1.1 in the RTL, a primitive queue
 of depth 8, and outlines derived from its synthesis (97.470 by 154.710 um
 for the slice and 476.226 by 355.860 um for the die). Its clean run at
