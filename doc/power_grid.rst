@@ -276,6 +276,11 @@ The worst figure of the top, 5.57 mV on VSS at ``u_slice0`` in
 pins, at the slice's centre line. It comes from the model of the slices and
 not from a cell of the top.
 
+In the clean run of revision 2.1 the channel west of column 1 is the worst
+place of the top: 6.48 mV on VSS at a link repeater (x 136.9, y 89.1 um),
+0.84% against the top's 1.8% (``runs/bin_writer_drop_VSS.png``, an
+estimate, like every drop figure).
+
 
 Hot-spot additions
 ------------------
