@@ -2,8 +2,9 @@ Revision 2.1: two port defects and the control clock's alignment
 ================================================================
 
 Revision 2.1 is revision 2.0 with three changes to the top's RTL and
-constraints (commit 3c8e004); the slice's RTL, constraints and flow are
-unchanged.
+constraints (commit 3c8e004) and one to the top's clock stage (commit
+1af5790, section First top layout); the slice's RTL, constraints and flow
+are unchanged.
 
 What changed
 ------------
@@ -46,7 +47,7 @@ RTL of 2de0d22 and passes on that of 3c8e004: ``heap_irq`` with 8 errors,
 failed on the layout of revision 2.0, built again from 2de0d22 (hold -22.3 ps
 at SS and -19.8 ps at FF from ``core_clk`` to ``ctl_clk`` with ``clk_ctl``
 50 ps late, -5.0 ps at FF the other way with it 50 ps early, the flow's own
-SPEF), and pass on the new layout with the flow's SPEF (hold +48.0 ps at SS
+SPEF), and passed on the first layout of revision 2.1 with the flow's SPEF (hold +48.0 ps at SS
 and +21.4 ps at FF, setup +47.1 ps at SS from ``ctl_clk`` to ``core_clk``
 with ``clk_ctl`` late).
 
@@ -95,8 +96,7 @@ sign-off 12 minutes, the top's 20, and the own checks 32.
    SIGNOFF PASS bin_writer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The slice's RTL, constraints and flow are those of revision 2.0, and its
-routed layout and figures came out equal to those of the clean run of
-revision 2.0. The top's ``bench`` check ran the extra bench
+figures came out equal to those of the clean run of revision 2.0. The top's ``bench`` check ran the extra bench
 ``port_rules_tb`` (``heap_irq``, ``aresetn``) beside the locked bench, 17
 items in all.
 
@@ -145,9 +145,11 @@ typical-only macro views and are estimates. The survivors are those of
 revision 2.0 (slice 15, 16, 30, 32, 99, 110; top 9, 19, 20, 25, 93, 105),
 described in *Mutant survivors of both levels*.
 
-The valids' new output paths are the top's worst output setup at every
-corner: +103.1 ps at SS from the port reset's flop to ``axi_awvalid``, and in
-shift, where the reset pin drives them, +3,505 ps. The crossing paths carry
+In func the top's worst output setup at every corner runs from the core's
+port reset flop through the new gate to ``axi_awvalid`` (+103.1 ps at SS).
+In shift, where each reset acts from its pin, the worst output setup is
+``rst_ctl_n`` to ``ctl_wready`` at SS (+3,505 ps) and ``rst_core_n`` to
+``axi_awvalid`` at TT and FF. The crossing paths carry
 the 50 ps of alignment, and the top's worst hold at SS is one of them
 (``flush_pulse``, +22.1 ps).
 
